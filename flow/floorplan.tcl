@@ -87,13 +87,25 @@ puts [format "  std   %10.0f um2, macros %10.0f um2" $std_area $macro_area]
 # Size the outline at the starting utilization
 set margin_x [snap_up $::env(CORE_MARGIN) $x_pitch]
 set margin_y [snap_up $::env(CORE_MARGIN) $row_height]
-set core_target [expr {($std_area + $macro_area) / $utilization}]
-set b [expr {$aspect * 2 * $margin_y - 2 * $margin_x}]
-set exact_height [expr {(-$b + sqrt($b * $b + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set rows [expr {round($exact_height / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round($aspect * $die_height * 100) / 100.0}]
+# The outline was fixed at RTL freeze (DIE_OUTLINE, width and height in um); without it the
+# outline follows from the netlist at the starting utilization.
+if {[info exists ::env(DIE_OUTLINE)] && [llength $::env(DIE_OUTLINE)] == 2} {
+  lassign $::env(DIE_OUTLINE) die_width die_height
+  set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+  if {abs($core_height + 2 * $margin_y - $die_height) > 0.005} {
+    error "DIE_OUTLINE height $die_height is not a whole number of rows plus the margins"
+  }
+  puts [format "Outline fixed at RTL freeze: %.2f x %.2f um" $die_width $die_height]
+} else {
+  set core_target [expr {($std_area + $macro_area) / $utilization}]
+  set b [expr {$aspect * 2 * $margin_y - 2 * $margin_x}]
+  set exact_height [expr {(-$b + sqrt($b * $b + 4 * $aspect * $core_target)) / (2 * $aspect)}]
+  set rows [expr {round($exact_height / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set die_width [expr {round($aspect * $die_height * 100) / 100.0}]
+}
 set core_width [snap_down [expr {$die_width - 2 * $margin_x}] $site_width]
 set x0 $margin_x
 set y0 $margin_y

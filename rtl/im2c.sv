@@ -68,7 +68,10 @@ module im2c #(
   logic [1:0]            tx_valid;
   logic [1:0][13:0]      tx_i;
   logic [1:0][13:0]      tx_q;
-  logic [1:0][7:0][15:0] leak_coef;
+  logic [1:0]            leak_wr;
+  logic [2:0]            leak_tap;
+  logic [15:0]           leak_wr_data;
+  logic [1:0][15:0]      leak_rd_data;
   logic [1:0]            tx_overrun;
   logic [1:0]            ref_valid;
   logic [1:0][15:0]      ref_data;
@@ -171,7 +174,10 @@ module im2c #(
       .tx_valid   (tx_valid[t]),
       .tx_i       (tx_i[t]),
       .tx_q       (tx_q[t]),
-      .leak_coef  (leak_coef[t]),
+      .leak_wr      (leak_wr[t]),
+      .leak_tap     (leak_tap),
+      .leak_wr_data (leak_wr_data),
+      .leak_rd_data (leak_rd_data[t]),
       .hold       (hold_tx[t]),
       .ref_valid  (ref_valid[t]),
       .ref_data   (ref_data[t]),
@@ -320,7 +326,10 @@ module im2c #(
     .reg_rdata      (reg_rdata),
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .leak_coef      (leak_coef),
+    .leak_wr        (leak_wr),
+    .leak_tap       (leak_tap),
+    .leak_wr_data   (leak_wr_data),
+    .leak_rd_data   (leak_rd_data),
     .ref_sel        (ref_sel),
     .adapt          (adapt),
     .mu             (mu),

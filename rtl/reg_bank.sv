@@ -16,7 +16,10 @@ module reg_bank #(
 
   input  logic                  clk,
   input  logic                  rst_n,
-  output logic [1:0][7:0][15:0] leak_coef,
+  output logic [1:0]            leak_wr,
+  output logic [2:0]            leak_tap,
+  output logic [15:0]           leak_wr_data,
+  input  logic [1:0][15:0]      leak_rd_data,
   output logic [3:0]            ref_sel,
   output logic [3:0]            adapt,
   output logic [3:0][3:0]       mu,
@@ -61,7 +64,7 @@ module reg_bank #(
     logic        id;
     logic        param;
     logic        status;
-    logic [15:0] leak;
+    logic [1:0]  leak;
     logic [3:0]  cfg;
     logic [3:0]  gain;
     logic [3:0]  coef;
@@ -87,7 +90,6 @@ module reg_bank #(
 
   logic [7:0]  page;
   logic [1:0]  path;
-  logic [3:0]  leak_index;
   logic [3:0]  misr_index;
   logic        hit_id;
   logic        hit_param;
@@ -103,7 +105,6 @@ module reg_bank #(
   logic        hit_bist_status;
   logic        hit_misr;
 
-  logic [15:0][15:0] leak_store;
   logic [13:0] status;
   logic [13:0] status_set;
   logic [13:0] status_clear;
@@ -119,7 +120,7 @@ module reg_bank #(
   logic [3:0]  path_hit;
   read_select_t hits;
   read_select_t read_select;
-  logic [15:0] read_leak;
+  logic [1:0]  read_leak;
   logic [3:0]  read_cfg;
   logic [3:0]  read_gain;
   logic [3:0]  read_coef;
@@ -154,7 +155,6 @@ module reg_bank #(
   // decode the address
   assign page       = access_addr[15:8];
   assign path       = access_addr[7:6];
-  assign leak_index = {access_addr[5], access_addr[2:0]};
   assign misr_index = access_addr[3:0];
 
   assign hit_id          = (access_addr == 16'h0000);
@@ -203,16 +203,10 @@ module reg_bank #(
   assign coef_rd_tap  = unit_addr[3:0];
   assign acc_rd_addr  = unit_addr;
 
-  // store the leakage coefficients, indexed by path and tap
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      leak_store <= '0;
-    end else if (write_now && hit_leak) begin
-      leak_store[leak_index] <= access_wdata[15:0];
-    end
-  end
-
-  assign leak_coef = leak_store;
+  // The leakage coefficients are held in the transmit paths. A write reaches them by a
+  // strobe one cycle after the access, and a read through the tap index of the address copy.
+  assign leak_tap     = unit_addr[2:0];
+  assign leak_wr_data = access_wdata[15:0];
 
   // hold the receive path configuration
   always_ff @(posedge clk or negedge rst_n) begin
@@ -264,11 +258,13 @@ module reg_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_wr    <= '0;
+      leak_wr    <= '0;
       corr_start <= 1'b0;
       bist_start <= 1'b0;
       acc_rd     <= 1'b0;
     end else begin
       coef_wr    <= (write_now && hit_coef) ? (4'b0001 << path) : 4'b0000;
+      leak_wr    <= (write_now && hit_leak) ? (2'b01 << access_addr[5]) : 2'b00;
       corr_start <= write_now & hit_corr_ctrl & access_wdata[0];
       bist_start <= write_now & hit_bist_ctrl & access_wdata[0];
       acc_rd     <= read_now & hit_acc;
@@ -303,7 +299,7 @@ module reg_bank #(
   assign hits = {hit_id,
                  hit_param,
                  hit_status,
-                 hit_leak ? (16'h0001 << leak_index) : 16'h0000,
+                 hit_leak ? (2'b01 << access_addr[5]) : 2'b00,
                  hit_cfg ? path_hit : 4'h0,
                  hit_gain ? path_hit : 4'h0,
                  hit_coef ? path_hit : 4'h0,
@@ -341,8 +337,8 @@ module reg_bank #(
                | (read_select.corr_status ? {27'h0, corr_flags, corr_busy} : 32'h0)
                | (read_select.bist_ctrl   ? {25'h0, bist_group, 4'h0} : 32'h0)
                | (read_select.bist_status ? {3'h0, bist_fail, 13'h0, bist_flags, bist_busy} : 32'h0);
-    for (int k = 0; k < 16; k++) begin
-      stage_word = stage_word | (read_leak[k] ? {16'h0, leak_store[k]} : 32'h0);
+    for (int t = 0; t < 2; t++) begin
+      stage_word = stage_word | (read_leak[t] ? {16'h0, leak_rd_data[t]} : 32'h0);
     end
     for (int p = 0; p < 4; p++) begin
       stage_word = stage_word | (read_cfg[p] ? {16'h0, delay[p], mu[p], 2'b00, adapt[p], ref_sel[p]} : 32'h0);

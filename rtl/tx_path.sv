@@ -7,7 +7,10 @@ module tx_path (
   input  logic             tx_valid,
   input  logic [13:0]      tx_i,
   input  logic [13:0]      tx_q,
-  input  logic [7:0][15:0] leak_coef,
+  input  logic             leak_wr,
+  input  logic [2:0]       leak_tap,
+  input  logic [15:0]      leak_wr_data,
+  output logic [15:0]      leak_rd_data,
   input  logic             hold,
   output logic             ref_valid,
   output logic [15:0]      ref_data,
@@ -22,6 +25,7 @@ module tx_path (
   output logic [1:0]       bist_fail
 );
 
+  logic [7:0][15:0] leak_coef;
   logic        gclk;
   logic        gclk_back;
   logic        gate_on;
@@ -50,6 +54,19 @@ module tx_path (
   logic [63:0] hb2_din;
   logic [63:0] hb2_bmask;
   logic [63:0] hb2_dout;
+
+  // Hold the leakage coefficients beside the FIR that reads them. The register bank writes
+  // one tap a strobe and reads one tap through leak_rd_data, so that only the tap index and
+  // one coefficient cross from the register bank instead of all eight.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leak_coef <= '0;
+    end else if (leak_wr) begin
+      leak_coef[leak_tap] <= leak_wr_data;
+    end
+  end
+
+  assign leak_rd_data = leak_coef[leak_tap];
 
   // register the port at once
   always_ff @(posedge clk or negedge rst_n) begin
