@@ -445,13 +445,43 @@ def case_reset_core():
     wait = m.thread_idle() + 150
     m.read(wait, ADDR_ID, note="read waiting for its acknowledge across a core reset")
     m.core_reset(wait + RESET_IN_WAIT, length)
+
+    # Fill both half-band rings with nonzero samples, then reset the core again. The
+    # SRAMs keep those samples, so the first references after the reset show whether
+    # the windows start empty.
+    h = [14000, 8000, -6000, 3000, -1500, 700, 0, 0]
+    fill = m.thread_idle() + 150
+    for t in range(2):
+        for k in range(8):
+            m.write(fill, ADDR_LEAK[t] + k, h[k] & 0xFFFF)
+    fill = m.thread_idle() + 150
+    stale_at = fill + 4 * 300 + 150
+    for cyc in spaced(fill, stale_at - 150, (4,)):
+        m.tx(cyc, 0, *gaussian_tx(rng, 1, 3000)[0])
+        m.tx(cyc, 1, *gaussian_tx(rng, 1, 3000)[0])
+    m.core_reset(stale_at, length)
+
+    # Restart with fixed coefficients on one path for each transmit path
+    c = stale_at + length + 150
+    for t in range(2):
+        for k in range(8):
+            m.write(c, ADDR_LEAK[t] + k, h[k] & 0xFFFF)
+    weights = [(24000, -20000), (-16000, 12000), (9000, 15000), (-5000, -7000)]
+    for p in range(2):
+        m.write(c, addr_cfg(p), cfg_word(p, 0, 0, TAPS + 2))
+        for k, (wi, wq) in enumerate(weights):
+            m.write(c, addr_coef(p, k), coef_word(wi, wq))
+    restart = m.thread_idle() + 150
+    traffic(m, rng, restart, restart + 1500, (0, 1))
     m.finish()
     summary = ["Core reset alone for %d cycles at cycle %d in mid-traffic, with a correlator"
                % (length, reset_at),
                "run and a register write in flight, then samples and an access at cycle %d."
                % after,
                "A second core reset at cycle %d falls while a read waits for its acknowledge."
-               % (wait + RESET_IN_WAIT)]
+               % (wait + RESET_IN_WAIT),
+               "A third at cycle %d leaves stale samples in the half-band SRAMs, and the" % stale_at,
+               "references after it are filtered by fixed coefficients on paths 0 and 1."]
     write_case(m, "reset_core", summary)
 
 
