@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # IM2 canceller vector generator
 
+import math
 import os
 import sys
 
@@ -21,6 +22,10 @@ CANDIDATES = os.path.join(ROOT, "build", "model", "candidates")
 FIRST_ACCESS = 13
 RX_NOMINAL = 137.0 / 7.68
 TX_NOMINAL = 137.0 / 30.72
+
+# Core cycles after which the testbench clocks are back in the same phase
+PHASE_REPEAT = (math.lcm(round(CLK_NS * 1000), round(REG_CLK_NS * 1000))
+                // round(CLK_NS * 1000))
 
 
 # Register words
@@ -937,12 +942,34 @@ def case_bist_tx():
         m.read(begin, ADDR_BIST_STATUS)
     c = stop + 150
     m.read(c, ADDR_STATUS)
+    m.write(c, ADDR_STATUS, 0xFFFFFFFF)
+
+    # Sweep a transmit grid over the release of each group, four starts per group. The
+    # first cycle after a release must take a sample. Its place against the grid is set
+    # by the register crossing, which repeats exactly when the starts lie a whole phase
+    # period of the two clocks apart, so the grid moves one cycle per start and one of
+    # the four starts puts a sample on that cycle.
+    sweep = m.thread_idle() + 150
+    span = march_operations(group_range(1)) + BIST_END_SLACK + 300
+    for k in range(4):
+        for group in (1, 0):
+            begin = sweep + PHASE_REPEAT * k + PHASE_REPEAT // 2 * (1 - group)
+            for cyc in spaced(begin + 300 + k, begin + span, (4,)):
+                m.tx(cyc, group, *gaussian_tx(rng, 1, 2500)[0], across_release=True)
+            m.write(begin, ADDR_BIST_CTRL, bist_word(group),
+                    note="group %d over a transmit grid at offset %d" % (group, k))
+            m.poll(begin, ADDR_BIST_STATUS, 0, 1, 2000)
+            m.write(begin, ADDR_BIST_STATUS, 0x2)
+            m.read(begin + span + 150, ADDR_STATUS, note="no transmit overrun at the release")
+            m.write(begin + span + 150, ADDR_STATUS, 0xFFFFFFFF)
     m.finish()
     for entry in m.bist_log:
         print("  bist_tx group %d: %s" % (entry["group"], " ".join(
             "MISR[%d]=%08x" % item for item in entry["misr"].items())))
     summary = ["BIST groups 0 and 1 with traffic running. The held transmit path drops its",
-               "samples, and the histories that select it reload afterwards."]
+               "samples, and the histories that select it reload afterwards. Each group then",
+               "runs four times over a transmit grid stepped by one cycle, so that one",
+               "sample falls on the first cycle after the release."]
     write_case(m, "bist_tx", summary)
 
 

@@ -307,6 +307,8 @@ class Im2cModel:
         self.corr_log = []
         self.end_cycle = None
         self.driven = set()
+        self.tx_unknown = set()
+        self.rx_unknown = set()
         self.tx_path = [TxPath(), TxPath()]
         self.rx_path = [RxPath(taps) for _ in range(4)]
         self.corr = Correlator()
@@ -364,12 +366,18 @@ class Im2cModel:
 
     # Stimulus
 
-    def tx(self, cycle, t, i, q):
+    def tx(self, cycle, t, i, q, across_release=False):
+        """Transmit sample. One sent across_release may meet the end of a BIST group."""
         self._stimulus_time(cycle)
         assert -8192 <= i < 8192 and -8192 <= q < 8192
+        if across_release:
+            # Keep these 4 cycles apart, so that no release cycle can make one an overrun
+            if any((cycle - k, "TX", t) in self.driven for k in range(1, 4)):
+                raise ValueError("%s: transmit sample across a release at %d is closer than 4 cycles"
+                                 % (self.name, cycle))
         self._drive(cycle, "TX", t)
         self._line(cycle, 2, "TX %d %04x %04x" % (t, i & 0x3FFF, q & 0x3FFF))
-        self._push(cycle, 5, self._tx, cycle, t, i, q)
+        self._push(cycle, 5, self._tx, cycle, t, i, q, across_release)
 
     def rx(self, cycle, p, i, q, strobe=0, state=0):
         self._stimulus_time(cycle)
@@ -577,13 +585,27 @@ class Im2cModel:
 
     def _core_reset(self):
         self._reset_state()
+        self.tx_unknown.clear()
+        self.rx_unknown.clear()
 
     # Transmit stream
 
-    def _tx(self, cycle, t, i, q):
+    def _tx(self, cycle, t, i, q, across_release=False):
         if self._in_reset(cycle):
             return
         path = self.tx_path[t]
+
+        # Which of these samples the path takes first is not known, so its references
+        # from now on are not either. They make no timing hazard, and no receive
+        # sample may use them.
+        if across_release:
+            self.tx_unknown.add(t)
+            if "tx%d" % t not in self.hold and (path.last is None or cycle - path.last >= 4):
+                path.last = cycle
+                ref = path.accept(i, q, self.leak[t])
+                if ref is not None:
+                    self._push(cycle + 32, 4, self._ref_write, t, ref, path.epoch)
+            return
         if "tx%d" % t in self.hold:
             self._log(("tx", t), cycle, cycle)
             return
@@ -604,6 +626,8 @@ class Im2cModel:
         for p in range(4):
             if self.cfg[p].ref_sel != t or "rx%d" % p in self.hold:
                 continue
+            if t in self.tx_unknown:
+                self.rx_unknown.add(p)
             self.rx_path[p].write(value)
             self._log(("hist", p), self.now, self.now)
 
@@ -612,6 +636,9 @@ class Im2cModel:
     def _rx(self, cycle, p, i, q, strobe, state):
         if self._in_reset(cycle):
             return
+        if p in self.rx_unknown:
+            raise ValueError("%s: receive sample of path %d at %d meets a history written from"
+                             " samples across a release" % (self.name, p, cycle))
         path = self.rx_path[p]
         if "rx%d" % p in self.hold:
             out = (i, q)
@@ -783,6 +810,7 @@ class Im2cModel:
                 self.tx_path[int(unit[2])].clear()
             elif unit.startswith("rx"):
                 self.rx_path[int(unit[2])].clear()
+                self.rx_unknown.discard(int(unit[2]))
             else:
                 self.corr.clear()
 

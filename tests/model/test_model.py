@@ -167,3 +167,39 @@ def test_read_cut_by_port_reset():
         print("flagged: %s" % str(error)[:100])
     else:
         raise AssertionError("STATUS read cut by a port reset was not flagged")
+
+
+def release_model(name, spacing):
+    m = model.Im2cModel(name=name)
+    m.write(40, model.addr_cfg(0), 0x1000)
+    start = m.thread_idle() + 150
+    m.write(start, model.ADDR_BIST_CTRL, 0x01)
+    for j in range(200):
+        m.tx(start + 300 + spacing * j, 0, 1500, -700, across_release=True)
+    return m, start
+
+
+def test_samples_across_release():
+    # A grid of 4 over the end of group 0 makes no hazard and no overrun
+    m, start = release_model("release_grid", 4)
+    read = m.read(start + 1400, model.ADDR_STATUS)
+    m.finish()
+    assert read.expect == 0
+
+    # A grid of 3 could overrun on either side of the release
+    try:
+        release_model("release_close", 3)
+    except ValueError as error:
+        print("flagged: %s" % str(error)[:100])
+    else:
+        raise AssertionError("samples 3 cycles apart across a release were not flagged")
+
+    # A receive sample may not use references from such samples
+    m, start = release_model("release_used", 4)
+    m.rx(start + 1200, 0, 100, 100)
+    try:
+        m.finish()
+    except ValueError as error:
+        print("flagged: %s" % str(error)[:100])
+    else:
+        raise AssertionError("a receive sample over an unknown history was not flagged")
