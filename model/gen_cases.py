@@ -478,6 +478,15 @@ def case_reset_core():
             m.write(c, addr_coef(p, k), coef_word(wi, wq))
     restart = m.thread_idle() + 150
     traffic(m, rng, restart, restart + 1500, (0, 1))
+
+    # Cut a BIST start with a core reset pulse shorter than a clk period while the port
+    # holds the request. The core leaves reset with the request still high and must
+    # carry it out once, so BIST_STATUS shows no refused second start.
+    pulse = max(m.thread_idle(), restart + 1500) + 200
+    m.write(pulse, ADDR_BIST_CTRL, bist_word(0), core_pulse=True,
+            note="group 0 start cut by a core reset pulse")
+    m.poll(pulse, ADDR_BIST_STATUS, 0, 1, 2000)
+    m.read(pulse, ADDR_BIST_STATUS, note="one start only, no refusal")
     m.finish()
     summary = ["Core reset alone for %d cycles at cycle %d in mid-traffic, with a correlator"
                % (length, reset_at),
@@ -486,7 +495,9 @@ def case_reset_core():
                "A second core reset at cycle %d falls while a read waits for its acknowledge."
                % (wait + RESET_IN_WAIT),
                "A third at cycle %d leaves stale samples in the half-band SRAMs, and the" % stale_at,
-               "references after it are filtered by fixed coefficients on paths 0 and 1."]
+               "references after it are filtered by fixed coefficients on paths 0 and 1.",
+               "A core reset pulse shorter than a clk period at cycle %d cuts a BIST start" % pulse,
+               "that the register port holds."]
     write_case(m, "reset_core", summary)
 
 

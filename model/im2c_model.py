@@ -89,6 +89,10 @@ CORR_END_SLACK = 40
 
 MARGIN = 100
 
+# Core cycles from the start of a transfer to the end of a core reset pulse inside it:
+# the take within 2 reg_clk edges, the pulse within 4 more and the synchronizer's 2 edges
+PULSE_SPAN = 20
+
 
 # Arithmetic
 
@@ -276,6 +280,7 @@ class Access:
         self.end = None
         self.reset_safe = False
         self.port_reset_safe = False
+        self.core_pulse = False
 
 
 class Im2cModel:
@@ -404,8 +409,12 @@ class Im2cModel:
         release = cycle + math.ceil(reg_cycles * REG_CLK_NS / CLK_NS) + 9
         self.port_resets.append((cycle, release))
 
-    def write(self, cycle, addr, data, note=None):
-        return self._access(Access("WR", cycle, addr, data & 0xFFFFFFFF, note=note))
+    def write(self, cycle, addr, data, note=None, core_pulse=False):
+        """Register write. With core_pulse the testbench gives a core reset shorter than a
+        clk period while the port holds the request, and the write is carried out after it."""
+        access = Access("WR", cycle, addr, data & 0xFFFFFFFF, note=note)
+        access.core_pulse = core_pulse
+        return self._access(access)
 
     def read(self, cycle, addr, mask=0xFFFFFFFF, note=None):
         return self._access(Access("RD", cycle, addr, mask=mask, note=note))
@@ -461,6 +470,11 @@ class Im2cModel:
                 access.port_reset_safe = True
                 access.release = release
 
+        # Reset the core first, so that the write lands on the reset state
+        if access.core_pulse:
+            self.resets.append((start[0], start[2] + PULSE_SPAN))
+            self._push(max(start[0], self.now), 0, self._core_reset)
+
         effect_nominal = start[1] + REG_EFFECT[1]
         for first, last in self.resets:
             if first - 1 <= effect_nominal <= last + 10:
@@ -473,8 +487,11 @@ class Im2cModel:
 
     def _thread_apply(self, access):
         if access.kind == "WR":
-            self._check_reset_write(access)
+            if not access.core_pulse:
+                self._check_reset_write(access)
             access.keys = self._reg_write(access.addr, access.data, access)
+            if access.core_pulse:
+                access.keys += [("tx", t) for t in range(2)] + [("rx", p) for p in range(4)]
             self._thread_done(access, self.now)
         elif access.kind == "RD":
             self._check_reset_read(access)
@@ -1084,7 +1101,7 @@ class Im2cModel:
             if isinstance(item, Access):
                 a = item
                 if a.kind == "WR":
-                    text = "WR %04x %08x" % (a.addr, a.data)
+                    text = "%s %04x %08x" % ("WRP" if a.core_pulse else "WR", a.addr, a.data)
                 elif a.kind == "RD":
                     text = "RD %04x %08x %08x" % (a.addr, a.expect & 0xFFFFFFFF, a.mask)
                 else:

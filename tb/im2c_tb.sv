@@ -12,6 +12,7 @@ module im2c_tb;
   localparam logic [7:0] EV_RD   = 8'd6;
   localparam logic [7:0] EV_POLL = 8'd7;
   localparam logic [7:0] EV_OWN  = 8'd8;
+  localparam logic [7:0] EV_WRP  = 8'd9;
 
   localparam logic [31:0] ID_VALUE = 32'h494D_3243;
   localparam int ACK_LIMIT = 24;
@@ -153,6 +154,7 @@ module im2c_tb;
 
   // Scoreboard state
   int               core_count = 0;
+  bit               core_pulse = 1'b0;
   bit               core_armed = 1'b0;
   bit [7:0]         active_ring = '0;
   bit [7:0][3:0]    rxin_ring = '0;
@@ -184,6 +186,9 @@ module im2c_tb;
   int               transfers_done = 0;
   logic [31:0]      status_at_end = '0;
   bit               status_read = 1'b0;
+  int               pulse_edges = -1;
+  int               pulses_given = 0;
+  real              clk_rise_ns = 0.0;
 
   // A Verilator run stops at the first $error unless told otherwise, so every
   // mismatch is printed as an error line and counted, and the verdict
@@ -281,10 +286,10 @@ module im2c_tb;
             fail($sformatf("%s line %0d: bad %s", path, line_number, kind));
           streams.push_back(stream);
         end
-        "WR", "RD", "POLL": begin
-          if (kind == "WR") begin
+        "WR", "WRP", "RD", "POLL": begin
+          if (kind == "WR" || kind == "WRP") begin
             fields = $sscanf(line, "%d %s %h %h", cycle, kind, values[0], values[1]);
-            access.kind = EV_WR;
+            access.kind = (kind == "WRP") ? EV_WRP : EV_WR;
             values[2] = 0;
             fields = fields + 2;
           end else if (kind == "RD") begin
@@ -479,7 +484,8 @@ module im2c_tb;
     int latency;
     expect_event_t exp_event;
 
-    core_count = rst_n ? core_count + 1 : 0;
+    core_count = (rst_n && !core_pulse) ? core_count + 1 : 0;
+    core_pulse = 1'b0;
     active_now = core_count >= 3;
     if (active_now)
       core_armed = 1'b1;
@@ -546,6 +552,38 @@ module im2c_tb;
       fail($sformatf("cycle %0d: scan_out has X or Z", cycle));
   endtask
 
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  // Core reset pulse inside a write. The port takes the request at the first reg_clk
+  // edge after reg_req rises and holds it for at least three more edges. Drop rst_n
+  // just after one of those four edges, and raise it again before the next clk edge,
+  // picking the edge whose next clk edge is 2.0 to 4.6 ns away. The core's
+  // synchronizers then leave reset while the port still presents the request.
+  always @(posedge reg_clk) begin
+    real next_rise;
+    real start_ns;
+    if (pulse_edges >= 0 && reg_req) begin
+      start_ns = $realtime;
+      next_rise = clk_rise_ns + period_ns;
+      while (next_rise <= start_ns)
+        next_rise = next_rise + period_ns;
+      if (next_rise - start_ns >= 2.0 && next_rise - start_ns <= 4.6) begin
+        pulse_edges = -1;
+        pulses_given++;
+        $display("cycle %0d: core reset pulse of %0.3f ns in a register write", edge_count,
+                 next_rise - start_ns - 1.1);
+        #0.5 rst_n = 1'b0;
+        #(next_rise - start_ns - 1.1) rst_n = 1'b1;
+      end else if (pulse_edges == 3) begin
+        pulse_edges = -1;
+        fail("no reg_clk edge in the write left room for a core reset pulse");
+      end else begin
+        pulse_edges++;
+      end
+    end
+  end
+
   // Register port reset count, as the port's synchronizers see it
   always @(posedge reg_clk or negedge rst_n or negedge reg_rst_n) begin
     if (!rst_n || !reg_rst_n)
@@ -577,6 +615,7 @@ module im2c_tb;
   end
 
   always @(negedge rst_n) begin
+    core_pulse = 1'b1;
     if ($realtime > 1.0) begin
       first_pending = 1'b1;
       reset_kind = 1;
@@ -719,6 +758,13 @@ module im2c_tb;
     case (access.kind)
       EV_WR: begin
         transfer(1'b1, access.addr, access.data, rdata, ok);
+      end
+      EV_WRP: begin
+        pulse_edges = 0;
+        transfer(1'b1, access.addr, access.data, rdata, ok);
+        if (pulse_edges >= 0)
+          port_fail($sformatf("no core reset pulse given in the write of %h", access.addr));
+        pulse_edges = -1;
       end
       EV_RD: begin
         transfer(1'b0, access.addr, '0, rdata, ok);

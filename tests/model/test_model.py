@@ -203,3 +203,25 @@ def test_samples_across_release():
         print("flagged: %s" % str(error)[:100])
     else:
         raise AssertionError("a receive sample over an unknown history was not flagged")
+
+
+def test_write_cut_by_core_pulse():
+    # A BIST start cut by a core reset pulse lands on the reset state
+    m = model.Im2cModel(name="pulse_quiet")
+    m.write(40, model.addr_cfg(0), 0x1432)
+    start = m.thread_idle() + 150
+    m.write(start, model.ADDR_BIST_CTRL, 0x01, core_pulse=True)
+    read = m.read(start, model.addr_cfg(0))
+    m.finish()
+    assert read.expect == 0x1000
+    assert any(line.endswith("WRP 0500 00000001") for line in m.render())
+
+    # Traffic next to the pulse is flagged
+    m, start = traffic_model("pulse_traffic")
+    m.write(start + 16 * 69 + 60, model.ADDR_BIST_CTRL, 0x01, core_pulse=True)
+    try:
+        m.finish()
+    except ValueError as error:
+        print("flagged: %s" % str(error)[:100])
+    else:
+        raise AssertionError("traffic next to a core reset pulse was not flagged")
