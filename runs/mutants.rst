@@ -1,0 +1,143 @@
+Surviving mutants of the control set
+====================================
+
+The sign-off mutation check draws 30 mutants over all modules and 20 more in
+control logic, and a mutant is caught when a bench run fails or hangs. On
+commit d3a1c69 three mutants of the control set survived. None of them is
+equivalent: each changes what you see at the ports under a stimulus that the
+specification allows, and each is now caught by an extended run. The RTL
+and the draw are unchanged.
+
+===========  =====================================  ===================================  ===========
+mutant       place                                  change at the ports                  caught by
+===========  =====================================  ===================================  ===========
+95           ``halfband.sv`` line 222,              references after a core reset take   reset_core
+             ``g_tx[1].u_tx.u_hb.first_count``,     stale SRAM samples into the first
+             bit 1 of the increment stuck at 1      half-band windows
+100          ``reg_port.sv`` line 162,              a write cut by a short core reset    reset_core
+             ``u_reg.u_port.settle`` never reset    pulse is carried out twice
+104          ``tx_path.sv`` line 93,                a transmit sample in the first       bist_tx
+             ``g_tx[1].u_tx.guard`` loaded with 1   cycle after a BIST release is
+             under hold                             dropped and sets ``TX_OVERRUN[1]``
+===========  =====================================  ===================================  ===========
+
+Mutant 95, half-band sample count
+---------------------------------
+
+The first-stage count of written samples reads 3, 6, 7, 10, 11, 14 and 15
+after one to seven samples instead of 1 to 7, so window samples that were
+never written are not forced to zero. After BIST the SRAM holds zeros,
+because March C- ends on 0, and the simulated SRAM also starts at zero, so
+nothing shows. After a core reset mid-traffic the SRAM still holds
+the samples from before it, and the first references take them in. Before
+this change no run looked at transmit path 1's references after a core reset,
+because the reset also clears the coefficients.
+
+``reset_core`` now fills both half-band rings with 300 samples, resets the
+core a third time (cycle 14,752), writes the leakage taps again and sets
+fixed coefficients on paths 0 and 1 with ``D = TAPS + 2`` and no adaptation,
+so every reference after the reset reaches ``rxout``. The mutant fails 15
+outputs of path 1:
+
+::
+
+    %Error: 129622.941 ns: cycle 17760: rxout1: expected fcf8 fa0b, got fcf7 fa0c
+    %Error: 129747.024 ns: cycle 17777: rxout1: expected 0aa9 0c11, got 0ab3 0c09
+
+Mutant 100, register port settle counter
+----------------------------------------
+
+After the first reset ``settle`` stays at 11, so after every later core
+reset the port's core side is ready at the first edge instead of waiting
+for ``settle[1]`` and a low request. The difference shows only if the
+request synchronizer samples a request level that is still high at the
+first edge after the release. The port drops that level at the first
+reg_clk edge after ``rst_n`` falls, and the core's first edge comes two clk
+periods after the next clk edge that follows the rise. A reset of one clk
+period or more therefore never shows it, and the runs drive resets in whole
+cycles. A pulse shorter than 5.4 ns that falls just after a reg_clk edge
+does: the core takes the stale request, and the port requests again once
+it sees the core up, so the write is carried out twice. The specification
+sets no minimum width for ``rst_n``, so this pulse is legal.
+
+The testbench has a write event ``WRP`` for this. It drops ``rst_n`` 0.5 ns
+after one of the first four reg_clk edges of the transfer, picking the edge
+whose next clk edge is 2.0 to 4.6 ns away, and raises it 0.6 ns before that
+clk edge. Four edges always include one in that range, because the phase
+steps by 1.897 ns a reg_clk period. ``reset_core`` ends with a group 0 start
+given this way (a 1.694 ns pulse at cycle 19,255) and reads ``BIST_STATUS``.
+The mutant takes the start twice, and the second is refused:
+
+::
+
+    %Error: 146125.100 ns: cycle 20020, reg_clk edge 7306: read of 0501: expected 00000002 (mask ffffffff), got 00000006
+
+Mutant 104, transmit guard under hold
+-------------------------------------
+
+The guard counter holds 1 instead of 0 while BIST group 1 runs, so a sample
+in the first cycle after the release is dropped and sets ``TX_OVERRUN[1]``,
+where the path must take it as the first sample after a restart. A sample
+in any later cycle is taken as usual. The register crossing decides that
+cycle and the model knows it only within about 70 cycles, so a single grid
+of 4 meets it in one case of four.
+
+``bist_tx`` now runs groups 1 and 0 four more times each over a transmit
+grid of 4 that moves one cycle per start, and reads ``STATUS`` after each
+release. The testbench clocks (7.299 ns and 20 ns) return to the same phase
+every 20,000 core cycles, so starts issued that far apart from an idle port
+cross with the same delay, and one of the four grids puts a sample on the
+first cycle after the release. No receive sample uses those references, and
+the model rejects one that would (``across_release``). The mutant fails the
+third start of group 1, and the same change on ``g_tx[0]`` fails the fourth
+of group 0:
+
+::
+
+    %Error: 359945.100 ns: cycle 49314, reg_clk edge 17997: read of 0002: expected 00000000 (mask ffffffff), got 00002000
+
+Results
+-------
+
+=================================  ================  ====================
+figure                             commit d3a1c69    commit ad9b799
+=================================  ================  ====================
+control mutants caught             17 of 20          20 of 20
+all mutants caught                 not rerun         30 of 30
+line coverage                      not rerun         99.85% (1363 of 1365)
+branch coverage                    not rerun         99.66% (585 of 587)
+bench runs, 12 together            3.3 s             4.0 s
+``reset_core`` length (cycles)     11,592            20,265
+``bist_tx`` length (cycles)        7,957             79,447
+=================================  ================  ====================
+
+The bench times are from ``tests/run_bench.sh``. The mutant counts and
+coverage are from ``signoff run signoff/im2c.toml --only
+bench,mutants,coverage -j 2`` on commit ad9b799, which passed all three
+checks (bench 138 s, coverage 140 s, mutants 590 s):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 590 s
+    all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 2 set aside)
+
+Mutants 95, 100 and 104 are caught by ``test=reset_core``,
+``test=reset_core`` and ``test=bist_tx``. What coverage leaves out is
+the compare-fail branch of ``bist_checker.sv`` (lines 42 and 43) and the
+test-mode bypass of ``reset_sync.sv`` (line 24).
+
+Each mutant was also applied by hand to a copy of the RTL outside the
+repository, limited to its own instance, and run against the new vectors:
+95 fails ``reset_core``, 100 fails ``reset_core`` and 104 fails ``bist_tx``,
+while the real RTL passes all 12 runs.
+
+What went unchecked
+-------------------
+
+The sweep of ``bist_tx`` relies on the exact clock periods of the testbench,
+and the pulse of ``WRP`` on the phase of the two clocks at the chosen edge.
+A change of either period keeps both runs passing but can stop them from
+reaching the cycle that catches the mutants, so rerun the mutation check
+after such a change. The gate-level simulation of the new runs was not
+done, because there is no final netlist yet.
