@@ -244,7 +244,8 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 source [file join [file dirname [info script]] regions.tcl]
 join_groups $block
 set tree_nets [list clk reg_clk]
-foreach tap [tap_net $block [$block findNet clk] $::env(CTS_ROOT_BUFFER)] {
+set taps [tap_net $block [$block findNet clk] $::env(CTS_ROOT_BUFFER)]
+foreach tap $taps {
   lappend tree_nets [[[$tap findITerm X] getNet] getName]
 }
 foreach gate $gates {
@@ -317,72 +318,127 @@ proc register_tree {net} {
 
 set register_tree [register_tree [$block findNet clk]]
 set leaves {}
-set flop_latencies {}
 foreach net $register_tree {
   foreach iterm [input_iterms $net] {
     if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
       dict set leaves [$net getName] $net
-      lappend flop_latencies [lindex [clock_latency [sta_pin $iterm] clk slow] 1]
     }
   }
 }
-set flop_mean [mean $flop_latencies]
-puts [format "Ungated clk tree: %d nets, %d leaves, flops at %.3f ns on average" \
-  [llength $register_tree] [dict size $leaves] $flop_mean]
 
-# Move each clock gate onto the register tree, at the depth that brings its flops to the
-# mean of the ungated ones. The builder hangs the gates on the macro tree, which leaves
-# the clock port at once, so gated and ungated flops shared no path for pessimism removal
-# and the gated ones came up to 0.15 ns early.
-set tree_points {}
-foreach net $register_tree {
-  set driver [driver_of $net]
-  if {$driver eq "" || [llength [input_iterms $net]] >= $max_fanout} {
-    continue
-  }
-  lappend tree_points [list $net [center_of $driver] [lindex [clock_latency [sta_pin $driver] clk slow] 1]]
-}
-set moves {}
-set lines {}
-foreach gate $gates {
-  set clock_pin [$gate findITerm CLK]
-  set gated_latencies {}
-  set gated_clock [[[$gate findITerm GCLK] getNet] getName]
-  foreach net [clock_nets [list $gated_clock] {^sg13g2_buf_}] {
-    foreach iterm [input_iterms $net] {
+# Mean late latency of the flops that a clock net reaches through buffers
+proc flop_latency {net} {
+  set latencies {}
+  foreach branch [clock_nets [list [$net getName]] {^sg13g2_buf_}] {
+    foreach iterm [input_iterms $branch] {
       if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
-        lappend gated_latencies [lindex [clock_latency [sta_pin $iterm] clk slow] 1]
+        lappend latencies [lindex [clock_latency [sta_pin $iterm] clk slow] 1]
       }
     }
   }
-  set now [lindex [clock_latency [sta_pin $clock_pin] clk slow] 1]
-  set target [expr {$now + $flop_mean - [mean $gated_latencies]}]
-  set best ""
-  foreach point $tree_points {
-    lassign $point net location latency
-    set length [distance $location [center_of $clock_pin]]
-    # Weigh 1 mm of wire like 0.2 ns of latency
-    set score [expr {abs($latency - $target) + 0.0002 * $length}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $latency $length]
+  return [mean $latencies]
+}
+
+# Mean latency of the ungated flops outside the taps' branches
+proc reference_latency {taps} {
+  set skipped {}
+  foreach tap $taps {
+    lappend skipped {*}[clock_nets [list [[[$tap findITerm X] getNet] getName]] {^sg13g2_buf_}]
+  }
+  set latencies {}
+  foreach net [register_tree [$::block findNet clk]] {
+    if {[lsearch -exact $skipped $net] >= 0} {
+      continue
+    }
+    foreach iterm [input_iterms $net] {
+      if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+        lappend latencies [lindex [clock_latency [sta_pin $iterm] clk slow] 1]
+      }
     }
   }
-  lassign $best score net latency length
-  lappend moves [list $clock_pin $net]
-  set tree_points [lsearch -all -inline -not -index 0 $tree_points $net]
-  set line [format "%-40s flops %.3f ns, gate at %.3f ns, wanted %.3f ns, moved to %s at %.3f ns, %.0f um" \
-    [plain_name $gate] [mean $gated_latencies] $now $target [$net getName] $latency $length]
-  puts $line
-  lappend lines $line
+  return [mean $latencies]
 }
-set report [open $::env(REPORT_DIR)/cts_moves.rpt w]
-puts $report [join $lines "\n"]
-close $report
-foreach move $moves {
-  lassign $move clock_pin net
-  $clock_pin disconnect
-  $clock_pin connect $net
+
+proc retime {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
 }
+
+# Hang each root, a tap or a clock gate given as its input pin and output net, on the point of
+# the ungated tree that brings the root's flops to the reference latency. A root stays where it
+# is when that is best, and no root goes below another of the same pass. The wire to the root
+# is counted as 0.16 ns per square mm, the delay of a 530 um feed to a transmit gate in run 17.
+proc hang_roots {roots reference pass} {
+  set points {}
+  foreach net [register_tree [$::block findNet clk]] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [input_iterms $net]] >= $::max_fanout} {
+      continue
+    }
+    lappend points [list $net [center_of $driver] [lindex [clock_latency [sta_pin $driver] clk slow] 1]]
+  }
+  set below_roots {}
+  foreach root $roots {
+    lappend below_roots {*}[clock_nets [list [[lindex $root 1] getName]] {^sg13g2_buf_}]
+  }
+  set moves {}
+  set lines {}
+  foreach root $roots {
+    lassign $root pin output
+    set below [flop_latency $output]
+    set now [lindex [clock_latency [sta_pin $pin] clk slow] 1]
+    set target [expr {$now + $reference - $below}]
+    set current [$pin getNet]
+    set candidates $points
+    if {[lsearch -exact -index 0 $points $current] < 0} {
+      set driver [driver_of $current]
+      lappend candidates [list $current [center_of $driver] [lindex [clock_latency [sta_pin $driver] clk slow] 1]]
+    }
+    set best ""
+    foreach point $candidates {
+      lassign $point net location latency
+      if {[lsearch -exact $below_roots $net] >= 0} {
+        continue
+      }
+      set length [distance $location [center_of $pin]]
+      set arrival [expr {$latency + 0.16 * ($length / 1000.0) ** 2}]
+      # Weigh 1 mm of wire like 0.2 ns of latency
+      set score [expr {abs($arrival - $target) + 0.0002 * $length}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net $arrival $length]
+      }
+    }
+    lassign $best score net arrival length
+    lappend moves [list $pin $net]
+    set points [lsearch -all -inline -not -index 0 $points $net]
+    lappend lines [format "%-6s %-40s flops %.3f ns, root at %.3f ns, wanted %.3f ns, moved to %s at %.3f ns, %.0f um" \
+      $pass [plain_name [$pin getInst]] $below $now $target [$net getName] $arrival $length]
+  }
+  foreach move $moves {
+    lassign $move pin net
+    if {[$pin getNet] ne $net} {
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
+# Move the taps and then each clock gate onto the register tree. The builder hangs both on the
+# macro tree, which leaves the clock port at once, so their flops shared no path with the rest
+# for pessimism removal, and it balances a tap's input without the tree below the tap.
+set tap_roots [lmap tap $taps {list [$tap findITerm A] [[$tap findITerm X] getNet]}]
+set gate_roots [lmap gate $gates {list [$gate findITerm CLK] [[$gate findITerm GCLK] getNet]}]
+set reference [reference_latency $taps]
+puts [format "Ungated clk tree: %d nets, %d leaves, flops outside the taps at %.3f ns on average" \
+  [llength $register_tree] [dict size $leaves] $reference]
+set move_lines [hang_roots $tap_roots $reference built]
+retime
+lappend move_lines {*}[hang_roots $gate_roots $reference built]
+retime
 
 # Remove the macro tree that the gates left. A net is dead when nothing but the builder's
 # dummy loads hangs on it.
@@ -461,6 +517,54 @@ dict for {name pins} $sram_groups {
 close $report
 
 # Legalize, with the tree's new cells in the regions that they serve
+join_groups $block
+detailed_placement -max_displacement {2000 800}
+
+# Hang the roots again on the legalized tree. Legalization moves the tree's buffers out of the
+# macro rows, which changes the delay below each root by up to 0.15 ns.
+retime
+set reference [reference_latency $taps]
+lappend move_lines {*}[hang_roots $tap_roots $reference placed]
+retime
+lappend move_lines {*}[hang_roots $gate_roots $reference placed]
+retime
+set report [open $::env(REPORT_DIR)/cts_moves.rpt w]
+puts $report [join $move_lines "\n"]
+close $report
+
+# Buffer the flops of every clock net that clocks them more than 0.1 ns ahead of the reference.
+# The builder hangs some clusters one level above the leaves, so they came 0.15 ns early.
+set pads 0
+foreach net [clock_nets {clk} {^sg13g2_(buf|slgcp)_}] {
+  set flops {}
+  foreach iterm [input_iterms $net] {
+    if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set latency [mean [lmap iterm $flops {lindex [clock_latency [sta_pin $iterm] clk slow] 1}]]
+  if {$latency >= $reference - 0.1} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $split_master clkbuf_pad_$pads]
+  set branch [odb::dbNet_create $block clknet_pad_$pads]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {int([mean [lmap iterm $flops {lindex [center_of $iterm] 0}]])}] \
+    [expr {int([mean [lmap iterm $flops {lindex [center_of $iterm] 1}]])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock net %s: %d flops at %.3f ns buffered on clkbuf_pad_%d" [$net getName] [llength $flops] $latency $pads]
+  incr pads
+}
+puts "Early clock nets buffered: $pads"
 join_groups $block
 detailed_placement -max_displacement {2000 800}
 
