@@ -367,7 +367,7 @@ proc retime {} {
 # Hang each root, a tap or a clock gate given as its input pin and output net, on the point of
 # the ungated tree that brings the root's flops to the reference latency. A root stays where it
 # is when that is best, and no root goes below another of the same pass. The wire to the root
-# is counted as 0.16 ns per square mm, the delay of a 530 um feed to a transmit gate in run 17.
+# is counted as 0.05 ns per mm, as the feeds of 530 to 770 um to the taps and gates showed.
 proc hang_roots {roots reference pass} {
   set points {}
   foreach net [register_tree [$::block findNet clk]] {
@@ -401,7 +401,7 @@ proc hang_roots {roots reference pass} {
         continue
       }
       set length [distance $location [center_of $pin]]
-      set arrival [expr {$latency + 0.16 * ($length / 1000.0) ** 2}]
+      set arrival [expr {$latency + 0.00005 * $length}]
       # Weigh 1 mm of wire like 0.2 ns of latency
       set score [expr {abs($arrival - $target) + 0.0002 * $length}]
       if {$best eq "" || $score < [lindex $best 0]} {
