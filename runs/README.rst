@@ -38,6 +38,7 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 17     66,143    global route, failed        +0.018     0.000      +0.050    4,069      n/a    1,981,269
 18     66,143    global route, failed        -0.459     -5.794     +0.050    8,537      n/a    not recorded
 19     66,143    detailed placement          -14.215    not read   n/a       20,000     n/a    not recorded
+20     66,143    clock tree                  +0.026     0.000      +0.050    n/a        n/a    1,982,067
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -60,7 +61,8 @@ plain-script reference), ``07_synth_memory.rst``,
 ``08_ci_global_placement.rst``, ``10_place_full_netlist.rst`` (runs 09
 to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``14_cts_tree_structure.rst``, ``15_route_macro_rows.rst``,
-``16_place_tx_region.rst`` and ``17_place_tx_regions.rst``. The power
+``16_place_tx_region.rst``, ``17_place_tx_regions.rst`` and
+``20_cts_skew.rst`` (run 20 on run 17's detailed placement). The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``.
 

@@ -46,7 +46,7 @@ below come from commit bf3ea76 unless their source names another.
 | setup at global placement, slow corner, 5% OCV | met | +0.157 ns | run 17 |
 | setup after the clock tree, slow corner | met | +0.018 ns | run 17 |
 | hold after the clock tree, slow and fast | met | +0.203 / +0.050 ns | run 17 |
-| clock skew / insertion, clk | 0.6 ns / 3.0 ns | 0.73 ns / 2.29 ns over all sinks, placement-estimated wires: skew **not met** | run 17, `tests/clock/check_tree.tcl` |
+| clock skew / insertion, clk | 0.6 ns / 3.0 ns | 0.43 ns / 2.19 ns over all sinks, placement-estimated wires | run 20 on run 17's placement, commit 40ce2d6, `tests/clock/check_tree.tcl` |
 | hold buffers | under 10% of cell area | 0.47% (356 cells) | run 17, `tests/clock/check_tree.tcl` |
 | scan | 8 chains, no clock crossed | 2 in the T band (1,277 flops each), 5 below it (1,255), 1 on reg_clk (93); the shift passes every chain | run 17, `tests/scan/run.sh` |
 | setup and hold, routed, slow and fast | met | not run yet | |
