@@ -126,49 +126,16 @@ if {$step eq "global"} {
   }
   global_placement {*}$options
 
-  # Place the transmit paths again inside the T band, with every other cell held and the
-  # core below the band blocked. The placer takes no regions (see regions.tcl), and cells
-  # only pushed into the band by legalization spread along it and missed timing by 13 ns.
+  # Bring each transmit path into its half of the T band. The placer leaves about a third of
+  # their cells below or over rows A and B. Pushed into the band by legalization alone they
+  # spread along it and missed timing by 8 to 13 ns, and a second global placement of the band
+  # cannot run here: with the other cells held the placer counts a utilization above 100%
+  # (GPL-0301), with regions it diverges (GPL-0304), and with nothing held it lets the paths
+  # leave the band again.
   source [file join [file dirname [info script]] regions.tcl]
   assign_groups $block
-  set t_band [lindex [[$block findRegion tx0_region] getBoundaries] 0]
-  set members {}
-  foreach group [$block getGroups] {
-    foreach inst [$group getInsts] {
-      lappend members $inst [$group getName]
-      set member([$inst getName]) 1
-      lassign [$inst getLocation] x y
-      if {$y < [$t_band yMin]} {
-        $inst setLocation $x [$t_band yMin]
-      }
-      $group removeInst $inst
-    }
-  }
-  set held {}
-  set band_area 0.0
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists member([$inst getName])]} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  foreach {inst group} $members {
-    set master [$inst getMaster]
-    set band_area [expr {$band_area + [$master getWidth] * double([$master getHeight])}]
-  }
-  set core [$block getCoreArea]
-  set below [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [$t_band yMin]]
-  set band_density [expr {min(0.95, $band_area / ([$core dx] * double([$t_band getDY])) + \
-    $::env(PLACE_DENSITY_MARGIN))}]
-  puts [format "T band placement: %d cells, %d held, target density %.2f" \
-    [expr {[llength $members] / 2}] [llength $held] $band_density]
-  global_placement -incremental -density $band_density {*}[lrange $options 2 end]
-  odb::dbBlockage_destroy $below
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach {inst group} $members {
-    [$block findGroup $group] addInst $inst
+  foreach group {tx0 tx1} {
+    puts "$group: [squeeze_into_band $block $group 40] cells spread over its half of the T band"
   }
 
   # Legalize, ahead of chain stitching by location

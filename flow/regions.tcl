@@ -387,3 +387,39 @@ proc route_through_passages {block master_name} {
   }
   puts "Buffers added in the passages of rows A and B: $inserted"
 }
+
+# Spread a transmit path's cells over the rows of its half of the T band. Cells are taken in
+# vertical slices, and each slice keeps the vertical order that global placement gave it, so
+# the cells below the band come in at its foot instead of piling up where legalization puts
+# them.
+proc squeeze_into_band {block group slice_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [lindex [[$block findRegion ${group}_region] getBoundaries] 0]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [$row_height dy]
+  set slice [expr {round($slice_um * $dbu)}]
+  set slices [dict create]
+  foreach inst [[$block findGroup $group] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set x [expr {min(max([$cell xMin], [$box xMin]), [$box xMax] - [$cell getDX])}]
+    set key [expr {($x - [$box xMin]) / $slice}]
+    dict lappend slices $key [list [$cell yMin] $x $inst]
+  }
+  set rows [expr {([$box yMax] - [$box yMin]) / $row_height}]
+  set moved 0
+  dict for {key cells} $slices {
+    set count [llength $cells]
+    set index 0
+    foreach entry [lsort -integer -index 0 $cells] {
+      lassign $entry y x inst
+      set row [expr {min($rows - 1, int(($index + 0.5) * $rows / $count))}]
+      $inst setLocation $x [expr {[$box yMin] + $row * $row_height}]
+      incr index
+      incr moved
+    }
+  }
+  return $moved
+}
