@@ -334,6 +334,40 @@ check-ir-bad: $(FINAL_DB)
 	@grep -q "^FAIL  V[DS][DS]: worst drop" $(LOGS)/check_ir_bad.log || { echo "the check stopped before judging"; exit 1; }
 	@echo "the tenfold power failed the check, as it must"
 
+# VCD codes that read_vcd misreads, on the two cases in tests/cases
+# Each case as written must stop read_vcd or give a pin the wrong activity, and
+# read right once tests/power/vcd_codes.py has renamed its codes, which the
+# power comparison and the IR drop check do to every dump. The rename must stop
+# on a variable line it cannot parse.
+VCD_CASES := vcd_codes vcd_codes_value
+VCD_OUT   := build/vcd_codes
+
+.PHONY: check-vcd-codes
+check-vcd-codes:
+	@mkdir -p $(VCD_OUT)
+	@echo "== VCD codes: each case must fail read_vcd as written and pass once renamed"
+	@for case in $(VCD_CASES); do \
+	  if VCD_CASE=tests/cases/$$case.vcd $(OPENROAD) tests/power/vcd_case.tcl > $(VCD_OUT)/$$case.raw.log 2>&1; then \
+	    echo "$$case as written passed read_vcd"; exit 1; \
+	  fi; \
+	  grep -q -E "stoll|^VCD CASE FAILED" $(VCD_OUT)/$$case.raw.log || \
+	    { echo "read_vcd stopped on $$case for another reason, see $(VCD_OUT)/$$case.raw.log"; exit 1; }; \
+	  echo "$$case as written: $$(grep -m 1 -E 'stoll|^VCD CASE [^F]' $(VCD_OUT)/$$case.raw.log)"; \
+	  python3 tests/power/vcd_codes.py tests/cases/$$case.vcd $(VCD_OUT)/$$case.vcd || exit 1; \
+	  VCD_CASE=$(VCD_OUT)/$$case.vcd $(OPENROAD) tests/power/vcd_case.tcl > $(VCD_OUT)/$$case.log 2>&1 || \
+	    { echo "$$case renamed failed read_vcd, see $(VCD_OUT)/$$case.log"; exit 1; }; \
+	  echo "$$case renamed: $$(grep '^VCD CASE' $(VCD_OUT)/$$case.log)"; \
+	done
+	@sed -e '/level/s/ \$$end$$//' tests/cases/vcd_codes.vcd > $(VCD_OUT)/vcd_codes_bad.vcd
+	@if python3 tests/power/vcd_codes.py $(VCD_OUT)/vcd_codes_bad.vcd $(VCD_OUT)/vcd_codes_bad.out.vcd \
+	  > $(VCD_OUT)/vcd_codes_bad.log; then \
+	  echo "the rename passed a variable line without \$$end"; exit 1; \
+	fi
+	@grep -q "cannot parse the variable" $(VCD_OUT)/vcd_codes_bad.log || \
+	  { echo "the rename stopped on the bad line for another reason, see $(VCD_OUT)/vcd_codes_bad.log"; exit 1; }
+	@echo "a variable line without \$$end: $$(cat $(VCD_OUT)/vcd_codes_bad.log)"
+	@echo "every case failed as written and passed renamed, as it must"
+
 # Full sign-off: the command on every check, then the project's own scripts
 .PHONY: signoff
 signoff: $(FINAL_GDS)

@@ -70,7 +70,7 @@ vcd=${IR_VCD:-$out/$label.vcd}
 if [ -z "${IR_VCD:-}" ]; then
   [ -x $sim/obj/im2c_activity ] && [ -f $sim/stamp ] ||
     abort "no netlist simulator in $sim (tests/power/run.sh builds it)"
-  stamp="$(cat $sim/stamp) $run $first $count"
+  stamp="$(cat $sim/stamp) $run $first $count $(sha256sum < tests/power/vcd_codes.py | cut -c1-12)"
   if [ ! -f "$vcd" ] || [ "$(cat $out/$label.stamp 2>/dev/null)" != "$stamp" ]; then
     echo "ir: dumping $run from edge $first for $count edges"
     rm -f "$vcd" $out/$label.stamp
@@ -82,18 +82,20 @@ if [ -z "${IR_VCD:-}" ]; then
       abort "the simulation did not reach the window cleanly, see $out/$label.sim.log"
     fi
 
-    # Rename the signal codes that begin with #
-    # OpenROAD's VCD reader takes such a code after a real or vector value for
-    # a time step and stops with "stoll". Each gets a run of ~ in front, one
-    # longer than any code, so the new codes are unique.
-    longest=$(awk '/\$enddefinitions/ {exit} $1 == "$var" && length($4) > n {n = length($4)} END {print n}' "$vcd")
-    prefix=$(printf '~%.0s' $(seq "$longest"))
-    sed -i -e "s/^\( *\$var [a-z]* [0-9]* \)#/\1$prefix#/" -e "s/^\([br][^ ]* \)#/\1$prefix#/" \
-      -e "s/^\([01xzXZ]\)#/\1$prefix#/" "$vcd"
+    # Give the codes that read_vcd misreads a safe form (tests/power/vcd_codes.py)
+    python3 tests/power/vcd_codes.py "$vcd" "$vcd" > $out/$label.codes.log 2>&1 || {
+      rm -f "$vcd"
+      abort "the VCD codes were not renamed: $(tail -1 $out/$label.codes.log)"
+    }
     echo "$stamp" > $out/$label.stamp
   fi
 fi
 [ -s "$vcd" ] || abort "no VCD at $vcd"
+if [ -n "${IR_VCD:-}" ]; then
+  python3 tests/power/vcd_codes.py "$vcd" $out/given.vcd > $out/given.codes.log 2>&1 ||
+    abort "the VCD codes were not renamed: $(tail -1 $out/given.codes.log)"
+  vcd=$out/given.vcd
+fi
 echo "ir: activity from $vcd"
 
 # Count the SRAM power toggle by toggle, once for each VCD

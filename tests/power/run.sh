@@ -138,6 +138,17 @@ measure() {
     return
   fi
 
+  # Give the codes that read_vcd misreads a safe form
+  # Verilator draws its codes from every printable character, and read_vcd
+  # stops on a real variable's code that begins with # and takes one that
+  # begins with a value character for a value change. A line the rename
+  # cannot parse fails the window (tests/power/vcd_codes.py).
+  if ! python3 tests/power/vcd_codes.py $vcd $vcd > $out/$label.codes.log 2>&1; then
+    echo "FAIL  $label: the VCD codes were not renamed: $(tail -1 $out/$label.codes.log)"
+    rm -f $vcd
+    return
+  fi
+
   # Measure it
   POWER_LABEL=$label POWER_BIST_MACROS="${prefixes[$index]}" POWER_DB=$build/3_5_place_dp.odb \
     POWER_SDC=$sdc POWER_SCOPE=im2c_activity_dump/bench/dut POWER_VCD=$vcd \
@@ -156,7 +167,7 @@ measure() {
     return
   fi
   echo "$(cat $out/$label.timer) $(awk '/^MACRO /{print $3}' $out/$label.macro.log)" > $out/$label.result
-  echo "measured $label in $(( $(date +%s) - start )) s"
+  echo "measured $label in $(( $(date +%s) - start )) s, $(sed -n 's/^vcd codes: .*value changes, //p' $out/$label.codes.log)"
 }
 
 # Measure every window, four at a time

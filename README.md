@@ -73,6 +73,8 @@ sign-off and is not part of this repository.
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change |
 | `make signoff` | the GDS, the sign-off command and the project's own checks |
+| `tests/power/run.sh` | power virus and BIST group power on the netlist and placed database, about 20 minutes (runs/power_virus.rst) |
+| `make check-vcd-codes` | the VCD code rename that both scripts apply before `read_vcd`, on two cases that fail without it |
 | `tests/ir/run.sh` | static IR drop of both rails at 1.25 times the power-virus power, with the map, about 4 minutes |
 | `signoff run signoff/im2c.toml` | the full sign-off |
 
