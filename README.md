@@ -50,8 +50,8 @@ below come from commit bf3ea76 unless their source names another.
 | hold buffers | under 10% of cell area | 0.47% (356 cells) | run 17, `tests/clock/check_tree.tcl` |
 | scan | 8 chains, no clock crossed | 2 in the T band (1,277 flops each), 5 below it (1,255), 1 on reg_clk (93); the shift passes every chain | run 17, `tests/scan/run.sh` |
 | setup and hold, routed, slow and fast | met | not run yet | |
-| power virus | highest candidate | 108.79 mW at the typical corner, above 105.54 and 97.77 (estimate, placed, no tree) | `tests/power/run.sh`, runs/power_virus.rst, commit 2c765e0 |
-| BIST group power | below the power virus | every group 12.4% or more below on both totals (estimate, placed, no tree) | `tests/power/run.sh`, runs/power_virus.rst, commit 2c765e0 |
+| power virus | highest candidate | 108.52 mW at the typical corner, above 105.42 and 100.19 (estimate, placed, no tree) | `tests/power/run.sh`, runs/power_virus.rst, netlist of commit d3a1c69, placement of ad9a254 |
+| BIST group power | below the power virus | every group 10.6% or more below on both totals (estimate, placed, no tree) | `tests/power/run.sh`, runs/power_virus.rst, netlist of commit d3a1c69, placement of ad9a254 |
 | static IR drop at 1.25 x power-virus power | 2% per rail | VDD 1.242%, VSS 0.900% (clock tree, before routing) | commit 71e5c15, `tests/ir/run.sh`, runs/ir_drop.rst |
 | DRC, LVS | clean | not run yet | |
 
@@ -73,7 +73,7 @@ sign-off and is not part of this repository.
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change |
 | `make signoff` | the GDS, the sign-off command and the project's own checks |
-| `tests/power/run.sh` | power virus and BIST group power on the netlist and placed database, about 20 minutes (runs/power_virus.rst) |
+| `tests/power/run.sh` | power virus and BIST group power on the netlist and placed database: about 8 minutes to build the netlist simulator, 4 to 6 for the nine windows (runs/power_virus.rst) |
 | `make check-vcd-codes` | the VCD code rename that both scripts apply before `read_vcd`, on two cases that fail without it |
 | `tests/ir/run.sh` | static IR drop of both rails at 1.25 times the power-virus power, with the map, about 4 minutes |
 | `signoff run signoff/im2c.toml` | the full sign-off |
