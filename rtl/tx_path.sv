@@ -66,7 +66,15 @@ module tx_path (
     end
   end
 
-  assign leak_rd_data = leak_coef[leak_tap];
+  // Register the read tap here, so that the tap index and the data each cross the die in a
+  // cycle of their own. The register bank samples the read word five cycles after the access.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leak_rd_data <= '0;
+    end else begin
+      leak_rd_data <= leak_coef[leak_tap];
+    end
+  end
 
   // register the port at once
   always_ff @(posedge clk or negedge rst_n) begin
