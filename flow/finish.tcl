@@ -18,8 +18,16 @@ set block [ord::get_db_block]
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# Connect the supplies of every cell added since the grid
+# Connect the supplies of every cell added since the grid. global_connect skips cells marked
+# do-not-touch, which leaves the passage buffers unpowered, so their mark is lifted around it.
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 set open_pins 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -39,8 +47,10 @@ write_verilog -remove_cells $::env(FILL_CELLS) $::env(OUTPUT_V)
 puts "Wrote $::env(OUTPUT_DB), $::env(OUTPUT_DEF) and $::env(OUTPUT_V)"
 
 # Extract with the flow's OpenRCX rules for the kit. They hold one process corner, so the
-# slow and fast corners are timed on the same nominal parasitics.
+# slow and fast corners are timed on the same nominal parasitics. The last run's SPEF is
+# removed first, or it would pass the check below on an unrouted database.
 set spef [file rootname $::env(OUTPUT_DB)].spef
+file delete $spef
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
