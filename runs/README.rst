@@ -62,7 +62,9 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``14_cts_tree_structure.rst``, ``15_route_macro_rows.rst``,
 ``16_place_tx_region.rst`` and ``17_place_tx_regions.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
-(``ir_map.png``) in ``ir_drop.rst``.
+(``ir_map.png``) in ``ir_drop.rst``. Finishing, the GDS and the sign-off
+decks on run 17's unrouted clock-tree database are in
+``finish_gds_unrouted.rst``.
 
 Placement picture
 -----------------
