@@ -72,7 +72,7 @@ step                           wall time   peak memory   result
 =============================  ==========  ============  =============================
 fill, supply, DEF and Verilog  16 s        0.83 GB       131,318 fill cells, 0 open pins
 GDS                            6.5 s       0.29 GB       21.1 MB
-signoff ``--only drc -j 4``    over 98 min  3.1 GB/part   6,189 markers, not ended
+signoff ``--only drc -j 4``    > 128 min   3.1 GB/part   6,189 markers, stopped
 signoff ``--only lvs -j 2``    603 s       1.64 GB       78,145 opens, nothing else
 =============================  ==========  ============  =============================
 
@@ -96,7 +96,7 @@ part                        threads       wall time   markers
 wells (nwell, nbulay)       1             329 s       1,032 NW.b1
 front end, tiled            2             624 s       0
 back end, tiled             2             567 s       5,157 M2.b
-extra 0                     1             > 5,640 s   not ended
+extra 0                     1             > 7,400 s   stopped
 extra 1                     1             847 s       0
 extra 2                     1             1,837 s     0
 extra 3                     1             1,601 s     0
@@ -107,8 +107,9 @@ extra 5                     1             754 s       0
 Without the extra rules a run should take about 20 minutes. Export and
 comparison took 4, and the wells and front-end parts run side by side, with
 the back end starting when the wells end. With the extra rules the run
-takes more than 98 minutes, and part 0 (the front-end rules of the extra
-set) had not ended when this record was written. ``[decks] extra_rules =
+takes more than two hours. Part 0 (the front-end rules of the extra set)
+had not ended after 2 hours 4 minutes, and the run was stopped there, 128
+minutes after it started. ``[decks] extra_rules =
 false`` leaves them out, as a release of this size does.
 
 Every marker so far lies on the seam of rows A and B, where each transmit SRAM
@@ -122,10 +123,11 @@ leave 0.05 um of the 0.21 um that M2.b needs, and its NWell columns reach
 the edge. A GDS of two such macros gave the same M2.b markers in the kit's
 deck when abutted and none with 1.8 um between them. The NW.b1 markers did
 not appear when the kit's nwell table was run on the flow's GDS directly,
-so only the M2.b finding is confirmed. Rows A and B need a gap of at least
-1.8 um, one row (3.78 um) on the row grid, where ``flow/floorplan.tcl`` sets
-``y_a``. That changes the frozen floorplan and was not made
-here.
+so only the M2.b finding is confirmed. M2.b alone needs 0.16 um more
+between the rows. A gap of 1.8 um also keeps the NWell columns of the two
+macros at the NW.b1 spacing, and one row (3.78 um) keeps row A on the row
+grid. The gap goes where ``flow/floorplan.tcl`` sets ``y_a``. It changes the
+frozen floorplan and was not made here.
 
 The LVS run found the GDS equal to the database (``gds/wires``,
 ``gds/cells`` and ``gds/macros`` passed), no shorts and no port faults,
