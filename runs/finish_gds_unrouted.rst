@@ -45,7 +45,7 @@ SPEF in place failed as it must.
 =============================  ======================  =====================
 finishing on run 17's tree     before                  after
 =============================  ======================  =====================
-open supply pins after connect 1,046                   0
+supply pins left open          1,046                   0
 outputs written                none                    odb, DEF, Verilog
 stale SPEF                     passes the check        deleted, check fails
 =============================  ======================  =====================
