@@ -66,7 +66,8 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
 surviving mutants of the sign-off's mutation check are described in
-``mutants.rst``.
+``mutants.rst``. Finishing, the GDS and the sign-off decks on run 17's
+unrouted clock-tree database are in ``finish_gds_unrouted.rst``.
 
 Placement picture
 -----------------
