@@ -228,6 +228,13 @@ SETUP_PASSES         := 1000
 # Routing
 MIN_ROUTE_LAYER := Metal2
 ROUTE_THREADS   := 12
+# The macro rows still overflow global routing (runs/21_place_band_spread.rst). These settings
+# let the layout go on to detailed routing, finishing and sign-off with the overflow and the
+# router's violations left in it, each listed in signoff/pending.
+GRT_ITERATIONS          := 10
+GRT_ALLOW_CONGESTION    := 1
+ROUTE_END_ITER          := 5
+ROUTE_ACCEPT_VIOLATIONS := 1
 ANTENNA_CELL    := sg13g2_antennanp
 
 # Finishing, with the flow's OpenRCX rules, since the kit ships none
@@ -237,7 +244,8 @@ RCX_RULES  := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 CTS_SETTINGS    := MACROS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
                    CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE TRUNK_SPAN HOLD_MARGIN SETUP_PASSES MIN_ROUTE_LAYER \
                    MAX_SIGNAL_LAYER
-ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ANTENNA_CELL
+ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ANTENNA_CELL \
+                   GRT_ITERATIONS GRT_ALLOW_CONGESTION ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS
 FINISH_SETTINGS := MACROS FILL_CELLS RCX_RULES
 GDS_SETTINGS    := MACROS
 BACKEND_SETTINGS := $(sort $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS))

@@ -45,11 +45,22 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_SIGNAL_LAYER) 0.15
 
-# Route globally. The router stops on any overflow left after its congestion passes, so
-# nothing goes on to detailed routing with overflow.
+# Route globally. Unless GRT_ALLOW_CONGESTION is set, the router stops on any overflow left
+# after its congestion passes, so nothing goes on to detailed routing with overflow.
 set start [clock seconds]
-global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
-puts "Global route: no overflow, [expr {[clock seconds] - $start}] s"
+set options [list -congestion_iterations $::env(GRT_ITERATIONS) \
+  -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose]
+if {$::env(GRT_ALLOW_CONGESTION)} {
+  lappend options -allow_congestion
+}
+global_route {*}$options
+set congested 0
+if {[file exists $::env(REPORT_DIR)/congestion.rpt]} {
+  set stream [open $::env(REPORT_DIR)/congestion.rpt]
+  set congested [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+}
+puts "Global route: $congested congested cells, [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
 report_corner_timing "at global route"

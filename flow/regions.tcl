@@ -388,32 +388,45 @@ proc route_through_passages {block master_name} {
   puts "Buffers added in the passages of rows A and B: $inserted"
 }
 
-# Spread a transmit path's cells over the rows of its half of the T band. Cells are taken in
-# vertical slices, and each slice keeps the vertical order that global placement gave it, so
-# the cells below the band come in at its foot instead of piling up where legalization puts
-# them.
+# Spread a transmit path's cells over its half of the T band. Along the band each cell takes
+# the place that its share of the path's cell area gives, in the order of global placement,
+# since the placer draws the paths towards the middle channel and leaves the band's ends
+# empty. Across the band the cells are taken in slices, and each slice keeps its vertical
+# order, so the cells below the band come in at its foot.
 proc squeeze_into_band {block group slice_um} {
   set dbu [$block getDbUnitsPerMicron]
   set box [lindex [[$block findRegion ${group}_region] getBoundaries] 0]
   set row_height [[lindex [$block getRows] 0] getBBox]
   set row_height [$row_height dy]
-  set slice [expr {round($slice_um * $dbu)}]
-  set slices [dict create]
+  set cells {}
+  set total 0.0
   foreach inst [[$block findGroup $group] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
     set cell [$inst getBBox]
-    set x [expr {min(max([$cell xMin], [$box xMin]), [$box xMax] - [$cell getDX])}]
-    set key [expr {($x - [$box xMin]) / $slice}]
-    dict lappend slices $key [list [$cell yMin] $x $inst]
+    lappend cells [list [$cell xMin] [$cell yMin] [$cell getDX] [expr {[$cell getDX] * double([$cell getDY])}] $inst]
+    set total [expr {$total + [lindex $cells end 3]}]
   }
-  set rows [expr {([$box yMax] - [$box yMin]) / $row_height}]
+
+  # Place along the band by cumulative area
+  set slice [expr {round($slice_um * $dbu)}]
+  set slices [dict create]
+  set done 0.0
+  foreach entry [lsort -integer -index 0 $cells] {
+    lassign $entry x y width area inst
+    set x [expr {[$box xMin] + round(($done + $area / 2) / $total * ([$box getDX] - $width))}]
+    set done [expr {$done + $area}]
+    dict lappend slices [expr {($x - [$box xMin]) / $slice}] [list $y $x $inst]
+  }
+
+  # Place across the band by slices
+  set rows [expr {[$box getDY] / $row_height}]
   set moved 0
-  dict for {key cells} $slices {
-    set count [llength $cells]
+  dict for {key members} $slices {
+    set count [llength $members]
     set index 0
-    foreach entry [lsort -integer -index 0 $cells] {
+    foreach entry [lsort -integer -index 0 $members] {
       lassign $entry y x inst
       set row [expr {min($rows - 1, int(($index + 0.5) * $rows / $count))}]
       $inst setLocation $x [expr {[$box yMin] + $row * $row_height}]

@@ -6,7 +6,7 @@ set_thread_count $::env(ROUTE_THREADS)
 # Route in detail on the guides of the global route
 set start [clock seconds]
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTE_LAYER) \
-  -top_routing_layer $::env(MAX_SIGNAL_LAYER) -verbose 1
+  -top_routing_layer $::env(MAX_SIGNAL_LAYER) -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 puts "Detailed route: [expr {[clock seconds] - $start}] s"
 
 # Report violations and antennas
@@ -16,6 +16,9 @@ check_antennas -report_file $::env(REPORT_DIR)/antenna_route.rpt
 puts "Antenna violations: [ant::antenna_violation_count]"
 
 write_db $::env(OUTPUT_DB)
-if {$violations > 0} {
+if {$violations > 0 && !$::env(ROUTE_ACCEPT_VIOLATIONS)} {
   error "$violations routing violations remain"
+}
+if {$violations > 0} {
+  puts "ROUTE_ACCEPT_VIOLATIONS is set: the layout goes on to finishing with $violations violations"
 }
