@@ -231,7 +231,9 @@ puts [format "  scaled by %.3f: T %.1f, M %.1f, R %.1f um (local density %.1f%%)
 set y_c [expr {$y0 + [snap_up [expr {$band_r + $halo}] $row_height]}]
 set c_top [expr {$y_c + $c_height}]
 set y_b [expr {$y0 + [snap_up [expr {$c_top - $y0 + $halo + $band_m + $halo}] $row_height]}]
-set y_a [expr {$y_b + [height_of [lindex $row_b 0]]}]
+# Leave a row between rows B and A. Their mirrored macro tops meet there, and abutted they
+# break the kit's Metal2 and NWell spacing rules (M2.b, NW.b1), which need 1.8 um.
+set y_a [expr {$y_b + [snap_up [expr {[height_of [lindex $row_b 0]] + 1.8}] $row_height]}]
 set a_top [expr {$y_a + [height_of [lindex $row_a 0]]}]
 puts [format "  rows: C at y %.2f, B at y %.2f, A at y %.2f; T band %.1f um to the core top" \
   $y_c $y_b $y_a [expr {$y1 - $a_top - $halo}]]

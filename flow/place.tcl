@@ -167,6 +167,10 @@ if {$step eq "global"} {
   # Repair slew, capacitance and fanout, then legalize
   estimate_parasitics -placement
   repair_design
+
+  # Give every tie load a tie cell of its own beside it, so that no tie net crosses rows A and B
+  repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+  repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
   join_groups $block
   route_through_passages $block sg13g2_buf_2
   detailed_placement -max_displacement {2000 800}
