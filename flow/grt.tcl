@@ -45,6 +45,20 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_SIGNAL_LAYER) 0.15
 
+# Take the clock tree's wide-wire rule off when congestion is allowed. The router otherwise
+# drops the rule from one congested clock net at a time and starts its passes again, and
+# with 62 such nets it had not finished after seven rounds (run 24).
+if {$::env(GRT_ALLOW_CONGESTION)} {
+  set plain 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "Clock nets routed without their non-default rule: $plain"
+}
+
 # Route globally. Unless GRT_ALLOW_CONGESTION is set, the router stops on any overflow left
 # after its congestion passes, so nothing goes on to detailed routing with overflow.
 set start [clock seconds]
