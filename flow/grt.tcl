@@ -79,8 +79,12 @@ puts "Global route: $congested congested cells, [expr {[clock seconds] - $start}
 estimate_parasitics -global_routing
 report_corner_timing "at global route"
 
-# Repair antennas on the global routes
-repair_antennas $::env(ANTENNA_CELL) -iterations 5
+# Repair antennas on the global routes. Each pass reroutes the repaired nets through the
+# congestion again, which took over 15 minutes a pass in run 24, so ANTENNA_ITERATIONS can
+# leave the repair out and the antenna check below then reports what is left.
+if {$::env(ANTENNA_ITERATIONS) > 0} {
+  repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORT_DIR)/antenna_grt.rpt
 write_db $::env(OUTPUT_DB)
