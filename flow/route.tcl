@@ -5,8 +5,9 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # Route in detail on the guides of the global route
 set start [clock seconds]
-detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTE_LAYER) \
-  -top_routing_layer $::env(MAX_SIGNAL_LAYER) -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_SIGNAL_LAYER) \
+  -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_SIGNAL_LAYER)
+detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 puts "Detailed route: [expr {[clock seconds] - $start}] s"
 
 # Report violations and antennas
