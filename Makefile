@@ -314,6 +314,11 @@ $(FINAL_GDS): $(STAMPS)/gds
 	$(BACKEND_ENV) INPUT_DEF=$(FINAL_DEF) OUTPUT_GDS=$@ \
 	  $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/6_gds.log
 
+# Picture of the routed layout for the README
+.PHONY: picture
+picture: $(FINAL_DB)
+	@INPUT_DB=$< IMAGE=runs/$(TOP)_routed.png $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
 # Clock tree and hold-buffer rules on the final database
 .PHONY: check-clock check-clock-bad
 check-clock: $(FINAL_DB)
