@@ -83,7 +83,6 @@ foreach scene {slow fast} {
   puts $report $line
 }
 close $report
-report_clock_latency -clocks {clk reg_clk} -scenes slow >> $::env(REPORT_DIR)/final_timing.rpt
 report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $::env(REPORT_DIR)/final_setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
