@@ -87,6 +87,8 @@ report_checks -scenes slow -path_delay max -group_path_count 5 -format full_cloc
   > $::env(REPORT_DIR)/final_setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
   > $::env(REPORT_DIR)/final_hold.rpt
-puts "Slew, capacitance and fanout violations: [sta::max_slew_violation_count],\
-  [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"
+# The fanout count is left out: sta::max_fanout_violation_count crashed OpenROAD (signal 11 in
+# CheckFanouts) on the routed run 24.
+puts "Slew and capacitance violations: [sta::max_slew_violation_count],\
+  [sta::max_capacitance_violation_count]"
 report_design_area
