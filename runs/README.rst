@@ -39,6 +39,10 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 18     66,143    global route, failed        -0.459     -5.794     +0.050    8,537      n/a    not recorded
 19     66,143    detailed placement          -14.215    not read   n/a       20,000     n/a    not recorded
 20     66,143    clock tree                  +0.026     0.000      +0.050    n/a        n/a    1,982,067
+21     66,121    global placement            -7.802     -635.206   n/a       n/a        n/a    1,852,893
+22     66,121    clock tree                  -0.801     -6.072     +0.046    6,377      n/a    not recorded
+23     66,377    clock tree                  -0.094     -0.094     +0.050    not run    n/a    not recorded
+24     66,377    routed, GDS, sign-off       -6.295     -3099.418  -1.377    1,561      740    1,982,475
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -46,10 +50,14 @@ from a synthesis of the same script minutes earlier. Hold is the worst hold
 slack before the clock tree, and from run 13 on the fast corner's after it.
 Overflow is the global placer's final overflow (below its target of 0.10)
 up to run 12, and the global router's for run 15 (1,154 edges after 10
-congestion passes) and runs 17 and 18 (congested cells after 5 passes,
-with the clock's non-default rule taken off). Runs 18 and 19 are recorded with run 17, run 19's overflow on its detailed placement. Nothing is routed in detail yet, so there is no DRC
-count. Area is the design area,
-macros included (730,262 um2 of it), where it was recorded.
+congestion passes) and runs 17, 18 and 22 (congested cells after 5 passes,
+with the clock's non-default rule taken off). Runs 18 and 19 are recorded
+with run 17, run 19's overflow on its detailed placement. Run 24 is the
+first routed in detail: its timing is from the extracted layout, its
+overflow the congested cells after 10 global-route passes, and its DRC
+count the detailed router's violations after five passes. Runs 21 to 24 are
+recorded in ``21_place_band_spread.rst``. Area is the design area, macros
+included (730,262 um2 of it), where it was recorded.
 
 Records
 -------
@@ -62,7 +70,8 @@ plain-script reference), ``07_synth_memory.rst``,
 to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``14_cts_tree_structure.rst``, ``15_route_macro_rows.rst``,
 ``16_place_tx_region.rst``, ``17_place_tx_regions.rst`` and
-``20_cts_skew.rst`` (run 20 on run 17's detailed placement). The power
+``20_cts_skew.rst`` (run 20 on run 17's detailed placement) and
+``21_place_band_spread.rst`` (runs 21 to 24). The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
 surviving mutants of the sign-off's mutation check are described in
@@ -72,7 +81,9 @@ unrouted clock-tree database are in ``finish_gds_unrouted.rst``.
 Placement picture
 -----------------
 
-``im2c_placed.png`` shows the placement density of the last run, with the
-power grid hidden. Rows A and B are the upper macro row, row C the lower.
+``im2c_placed.png`` shows the placement density of the last run (run 24),
+with the power grid hidden. Rows A and B are the upper macro row, row C the
+lower. ``im2c_routed.png`` shows its routed layout without supplies and fill
+cells (``make picture``).
 
 .. image:: im2c_placed.png

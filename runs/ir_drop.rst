@@ -2,17 +2,22 @@ Static IR drop at 1.25 times the power-virus power
 ==================================================
 
 Both rails stay under the limit of 2% of 1.20 V at 1.25 times the
-power-virus power. The analysis ran on ``build/im2c/4_cts.odb`` of the flow
-at commit 71e5c15 (detailed placement and clock tree, no routing yet), with
-the activity of the ``power_virus`` bench run on that commit's synthesized
+power-virus power. The analysis ran on ``build/im2c/6_final.odb`` of run 24,
+the first routed layout (flow of commit f58e6a7, netlist of
+commit 13dee17), with the activity of the ``power_virus`` bench run on that
 netlist.
 
 ====  ==========  ==========  ==========  ==================================================
 rail  power set   worst drop  of 1.20 V   worst instance terminal
 ====  ==========  ==========  ==========  ==================================================
-VDD   195.23 mW   14.90 mV    1.242%      ``clkbuf_7_6_0_clk_regs/VDD`` at (381.8, 246.2) um
-VSS   195.23 mW   10.80 mV    0.900%      ``clkbuf_7_36_0_clk_regs/VSS`` at (490.8, 680.0) um
+VDD   196.50 mW   11.20 mV    0.933%      ``FILLER_55_882/VDD`` at (444.5, 230.6) um
+VSS   196.50 mW   7.40 mV     0.617%      ``FILLER_24_2051/VSS`` at (1004.9, 113.4) um
 ====  ==========  ==========  ==========  ==================================================
+
+At ten times that power (``tests/cases/ir_bad.settings``) the same database
+drops 9.333% on VDD and 6.168% on VSS, and the check fails as it must. The
+earlier figure, on the clock-tree database of commit 71e5c15 before routing,
+was 1.242% on VDD and 0.900% on VSS at 195.23 mW.
 
 .. image:: ir_map.png
 

@@ -16,9 +16,28 @@ group stays below it, by 10.6% or more on both totals, so the rule of the
 specification's Test structure section, that each group's simulated power
 stays below the power-virus power, is met at this stage.
 
-The final routed netlist has not been measured yet: the flow stops before
-detailed routing, and the comparison has to be run again on it (see
-Estimates and what was not checked).
+The comparison was run again on run 24 (netlist of commit 13dee17, 66,377
+cells, whose leakage coefficient read is registered, and its detailed
+placement with a row between macro rows A and B and a tie cell for each tie
+load). The order and the margins hold:
+
+================  ===================  ==================
+window            total (counted*)     against the virus
+================  ===================  ==================
+power_virus       106.60 (109.10) mW
+power_virus_rx17  103.66 (105.99) mW   -2.8%
+power_virus_flat   98.18 (100.69) mW   -7.9%
+bist_group0        91.88 (95.14) mW    -13.8%
+bist_group1        91.66 (94.92) mW    -14.0%
+bist_group2        93.56 (96.06) mW    -12.2%
+bist_group3        94.18 (96.67) mW    -11.7%
+bist_group4        95.17 (97.21) mW    -10.7%
+================  ===================  ==================
+
+The routed netlist of run 24 itself was not simulated for power: its timing
+is not met, and the comparison stays on the placed database (see Estimates
+and what was not checked). The sign-off command's own power check passed on
+the routed layout of run 24.
 
 You rerun the comparison with ``tests/power/run.sh``. It copies the netlist
 and the database from ``build/im2c`` into ``build/power``

@@ -11,49 +11,90 @@ leakage delay, coefficients are saved and restored per LNA gain state, and a
 shared March C- generator tests the 13 SRAMs in five groups. The block is
 implemented flat in IHP SG13G2 at 137 MHz.
 
-![placed design](runs/im2c_placed.png)
+![routed design](runs/im2c_routed.png)
 
-The picture is the placement density of run 17: transmit paths in the T band
-above macro rows A and B, the receive paths and the correlator in the M band
-between rows B and C, transmit pins north, receive pins south.
+The picture is the routed layout of run 24 without the supply grid and fill
+(`make picture`): the T band with both transmit paths at the top, macro
+rows A and B under it with the middle channel between A1/B1 and A2/B2, the
+M band, row C and the R band. The placement density of the same run is in
+`runs/im2c_placed.png`.
 
 ## Status
 
-The design is **not signed off**, and it is not routed yet. The RTL is
-frozen at commit 3f4c063 (66,156 cells in synthesis), and the outline that
-it sets is 4271.40 x 854.28 um. RTL, reference model, testbench,
-constraints and the flow through placement, scan stitching and the clock
-tree are in place, and CI passes on them. The clock tree meets timing at
-both corners (run 17).
+The design is **not signed off**. Run 24 is the first layout routed in
+detail, and it is routed dirty: global routing still overflows over macro
+rows A and B, the detailed router stopped after five passes with 740
+violations, and routed setup misses by 7.3 ns in the sign-off run. The
+full sign-off command
+has been run on it, and every miss is listed with its figure in
+`signoff/pending`.
 
-Global routing still overflows where nets cross macro rows A and B, which
-leave Metal2 to Metal4 without a vertical track. Run 17 moved the transmit
-paths into the T band and led every crossing net through the west column,
-the middle channel or the east end, and the overflow moved from the rows
-into those passages. A wider middle channel (run 18) and gaps between the
-row macros (run 19) made it worse (runs/17_place_tx_regions.rst).
-Detailed routing, the GDS and the full sign-off run are still to do, and
-every open item is listed with its reason in `signoff/pending`. The figures
-below come from commit bf3ea76 unless their source names another.
+The RTL was frozen at commit 3f4c063 and has had one change since, with its
+reason from the run 17 global route: the leakage coefficients moved from the
+register bank into the transmit paths (commit d3a1c69), and their read was
+registered there (commit 13dee17) after run 22 missed setup on it. The
+netlist has 66,377 cells, and the outline stays as frozen at 4271.40 x
+854.28 um (`DIE_OUTLINE`).
+
+What changed in the layout since run 17 (runs/21_place_band_spread.rst):
+
+- The second global placement of the T band had never run (GPL-0156). Each
+  transmit path is now spread over its half of the band in the order that
+  global placement gave it, which took setup at global placement from
+  -7.8 ns back to +0.05 ns.
+- One row separates macro rows A and B, whose abutted tops broke the kit's
+  Metal2 spacing. Every tie load has its own tie cell, so no tie level
+  crosses the rows. The T band is sized for 40% transmit cells.
+- The clock tree is rebalanced after legalization (runs/20_cts_skew.rst).
+- A 5-pass global route of the clock-tree database went from 6,377
+  congested cells (run 22) to 1,987 (run 24).
+
+The figures below come from run 24, made with the flow of commit f58e6a7
+(place and clock tree with the default 4 threads, routing with 12), unless
+their source names another.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained receive spacing | 16 cycles at most | 16 cycles | bench run `power_virus`, commit 4dd8fa4 |
-| receive latency | 4 cycles at most | 2 cycles | bench run `power_virus`, commit 4dd8fa4 |
-| cells | 64,000 planned, 1.5 times that in synthesis | 66,143 (`synth_cells`), size check passes | `signoff run --only size` on the frozen netlist |
-| starting utilization | 53% | 53.0% | run 17 floorplan |
-| outline | 5:1 | 4271.40 x 854.28 um, frozen | run 17 floorplan |
-| setup at global placement, slow corner, 5% OCV | met | +0.157 ns | run 17 |
-| setup after the clock tree, slow corner | met | +0.018 ns | run 17 |
-| hold after the clock tree, slow and fast | met | +0.203 / +0.050 ns | run 17 |
-| clock skew / insertion, clk | 0.6 ns / 3.0 ns | 0.43 ns / 2.19 ns over all sinks, placement-estimated wires | run 20 on run 17's placement, commit 40ce2d6, `tests/clock/check_tree.tcl` |
-| hold buffers | under 10% of cell area | 0.47% (356 cells) | run 17, `tests/clock/check_tree.tcl` |
-| scan | 8 chains, no clock crossed | 2 in the T band (1,277 flops each), 5 below it (1,255), 1 on reg_clk (93); the shift passes every chain | run 17, `tests/scan/run.sh` |
-| setup and hold, routed, slow and fast | met | not run yet | |
-| power virus | highest candidate | 108.52 mW at the typical corner, above 105.42 and 100.19 (estimate, placed, no tree) | `tests/power/run.sh`, runs/power_virus.rst, netlist of commit d3a1c69, placement of ad9a254 |
-| BIST group power | below the power virus | every group 10.6% or more below on both totals (estimate, placed, no tree) | `tests/power/run.sh`, runs/power_virus.rst, netlist of commit d3a1c69, placement of ad9a254 |
-| static IR drop at 1.25 x power-virus power | 2% per rail | VDD 1.242%, VSS 0.900% (clock tree, before routing) | commit 71e5c15, `tests/ir/run.sh`, runs/ir_drop.rst |
-| DRC, LVS | clean | not run yet | |
+| sustained receive spacing | 16 cycles at most | 16 cycles | bench run `power_virus` |
+| receive latency | 4 cycles at most | 2 cycles | bench run `power_virus` |
+| cells | 64,000 planned, 1.5 times that in synthesis | 66,377 in synthesis, size check passes | sign-off run of run 24 |
+| starting utilization | 53% | 53.0% (frozen outline) | floorplan |
+| outline | 5:1 | 4271.40 x 854.28 um, frozen | floorplan |
+| setup after the clock tree, slow corner | met | +0.009 ns (placement-estimated wires) | run 24 |
+| hold after the clock tree, slow and fast | met | +0.244 / +0.052 ns (placement-estimated wires) | run 24 |
+| clock skew / insertion, clk | 0.6 ns / 3.0 ns | 0.57 ns / 2.29 ns over all sinks, placement-estimated wires | run 24, `make check-clock` |
+| hold buffers | under 10% of cell area | 0.40% (303 cells) | run 24, `make check-clock` |
+| scan | 8 chains, no clock crossed, balanced by length | 8 chains pass the shift; the two T band chains hold 1,507 and 1,506 flops, the five below 1,167 or 1,168, reg_clk 93: **not balanced** | run 24, `make check-scan` |
+| global routing | no overflow | 1,754 edges of overflow in 1,561 cells after 10 passes: **not met** | run 24 |
+| detailed routing | no violations | 740 after five passes; 297 antenna violations: **not met** | run 24 |
+| setup and hold, routed, slow and fast | met | setup -7.27 ns slow, hold -2.51 / -1.17 ns slow / fast in the sign-off run (-6.295, -2.279 / -1.377 ns by the flow's OpenRCX extraction): **not met** | run 24 |
+| power virus | highest candidate | 109.10 mW at the typical corner (106.60 mW by the timer), above 105.99 and 100.69 (estimate, placed, no tree) | run 24 netlist and placement, `tests/power/run.sh`, runs/power_virus.rst |
+| BIST group power | below the power virus | every group 10.7% or more below on both totals (estimate, placed, no tree) | run 24 netlist and placement, `tests/power/run.sh`, runs/power_virus.rst |
+| static IR drop at 1.25 x power-virus power | 2% per rail | VDD 0.933%, VSS 0.617% on the routed database | run 24, `make check-ir`, runs/ir_drop.rst |
+| DRC, LVS | clean | LVS: one VDD-VSS short from the router; DRC not finished when recorded | sign-off run of run 24 |
+
+### Sign-off run of run 24
+
+`signoff run signoff/im2c.toml -j 10` was run in full on run 24's database,
+netlist and GDS. It read the same `signoff/pending` as the run before, so
+the rows of the checks that now pass were still in it, and the command
+failed those checks for their stale rows; those rows are removed. The
+results by check:
+
+| result | checks |
+|---|---|
+| passed | lock, design, size, bench, coverage, mutants |
+| passed apart from a stale pending row | rtl, structure, crossings, equiv, gatesim, placement, macros, grid, parasitics, corners, constrained, exceptions, power, ir |
+| open, listed in `signoff/pending` | routing, antenna, slack, electrical, clocks, sdc, lvs |
+| not applicable | rebuilt, frozen |
+| not finished when this was written | drc, levels, goals, faults, record |
+
+The project's own checks on the same layout: the clock and hold-buffer rules
+pass (`make check-clock`, placement-estimated wires), the scan shift passes
+all 8 chains and fails the cut case (`make check-scan`, `check-scan-bad`),
+and the static IR drop at 1.25 times the power-virus power is 0.933% on VDD
+and 0.617% on VSS on the routed database (`make check-ir`, runs/ir_drop.rst),
+with the tenfold case failing as it must.
 
 The cell count is about twice the 32,000-cell estimate, mostly because
 flops and multipliers in this kit are larger than the estimate assumed.
@@ -73,6 +114,7 @@ sign-off and is not part of this repository.
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change |
 | `make signoff` | the GDS, the sign-off command and the project's own checks |
+| `make picture` | the picture of the routed layout, `runs/im2c_routed.png` |
 | `tests/power/run.sh` | power virus and BIST group power on the netlist and placed database: about 8 minutes to build the netlist simulator, 4 to 6 for the nine windows (runs/power_virus.rst) |
 | `make check-vcd-codes` | the VCD code rename that both scripts apply before `read_vcd`, on two cases that fail without it |
 | `tests/ir/run.sh` | static IR drop of both rails at 1.25 times the power-virus power, with the map, about 4 minutes |
