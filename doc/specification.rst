@@ -450,21 +450,23 @@ replacement and 0.730 mm2 of macros, so the core is 4230.72 x 808.92 um
 (3.42 mm2, 53.0%) and the die 4271.40 x 854.28 um with a 20 um margin.
 
 The macros lie in rows across the long axis, each row's pins facing the
-logic band that uses it, south to north (heights as of commit d3a1c69):
+logic band that uses it, south to north (heights of run 24, commit 8e9390d):
 
 ==========  ========  =====================================================
 band        height    contents
 ==========  ========  =====================================================
-R band      64 um     register bank and BIST generator at the west end,
+R band      60 um     register bank and BIST generator at the west end,
                       rx_cancel 0 to 3 under their paths, clk and rst_n at
                       the middle
 row C       137 um    K (accumulators) at the west, H0, H1, a middle gap,
                       H2, H3; mirrored so the pins face up
-M band      302 um    correlator over K, then LMS paths 0 to 3
+M band      283 um    correlator over K, then LMS paths 0 to 3
 row B       64 um     coefficient stores B0 to B3, pins down
+gap         4 um      one row, since the abutted macro tops break the
+                      kit's Metal2 and NWell spacing
 row A       64 um     half-band lines A0 (tx0 stage 1), A1 (tx0 stage 2),
                       A2 (tx1 stage 2), A3 (tx1 stage 1); pins up
-T band      177 um    transmit path 0 at the west, path 1 at the east
+T band      196 um    transmit path 0 at the west, path 1 at the east
 ==========  ========  =====================================================
 
 A west column of 486 um, free of row A and B macros, carries the register
@@ -472,7 +474,7 @@ bus and the BIST broadcast from the R band to the T band. A middle channel
 of 100 um between A1/B1 and A2/B2 carries the clock trunk and the two
 reference buses down to the M band. Macros have halos of 10 um. The M and R
 bands are sized from the per-unit cell areas at no more than 60% local
-density. The T band is sized so that the transmit cells fill 45% of it,
+density. The T band is sized so that the transmit cells fill 40% of it,
 because each transmit path must stay above rows A and B: the macros leave
 Metal2 to Metal4 without a vertical track, and a path spread over both sides
 of the rows cannot be routed. Each path is held in its half of the T band by
@@ -558,8 +560,11 @@ global route of run 17 carried 226 coefficient nets across rows A and B and
 they made a third of its overflow over the macros. The register bank now
 writes one tap with a strobe one cycle after the access and reads one tap
 back through its copy of the address, so 56 nets cross the rows in place of
-256. The register map is unchanged and the twelve testbench runs pass. The
-netlist has 66,121 cells and 1.684 mm2, and the outline stays as frozen.
+256. The tap that is read is registered in the transmit path (commit
+13dee17), because the read crossed the die twice in one cycle and missed
+setup by 0.80 ns in run 22. The register map is unchanged and the twelve
+testbench runs pass. The netlist has 66,377 cells, and the outline stays as
+frozen.
 
 Modes
 -----
