@@ -147,3 +147,25 @@ through the channel. Run 24 was taken through detailed routing with
 ``GRT_ALLOW_CONGESTION``, 10 congestion passes and five router iterations,
 so that finishing, the GDS and the sign-off run on a routed layout. Its
 figures are in the README and its misses in ``signoff/pending``.
+
+Next
+----
+
+Run 24's global route left 1,561 congested cells after 10 passes, 1,313 of
+them vertical edges over rows A and B between x = 1,250 and 2,750 um. About
+75 nets cross there instead of in a passage: the BIST signatures and flags
+of the transmit SRAMs (``bist_misr``, ``bist_fail``, ``bist_done``), one
+path's coefficient read (``leak_rd_data``), repair buffer nets and a few
+clock nets of the transmit taps. They all have the middle channel in their
+box, so ``route_through_passages`` gives them no buffer, and the channel is
+full at its foot. The next steps, in order:
+
+* Count the nets that will use the channel in its room, and lead the rest
+  through the west column or the east end.
+* Read the BIST signatures of each transmit path through one 32-bit word,
+  as the coefficient read now does, so that 32 nets cross in place of 128.
+* Take the clock taps of the T band's leaf trees into the channel with the
+  reference registers.
+* Add the ECO stage on the routed database (timing and slew repair, then an
+  incremental route) once the global route has no overflow.
+* Balance the scan chains by length across the T band and the rest.
