@@ -287,6 +287,7 @@ proc route_through_passages {block master_name} {
     [list [$channel xMin] [$channel xMax]] \
     [list [expr {$wall_x1 + 10000}] [$core xMax]]]
   set candidates {}
+  set channel_users {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
       continue
@@ -323,32 +324,48 @@ proc route_through_passages {block master_name} {
     if {[llength $far] == 0 || [lsearch -exact [lmap iterm $far {[$iterm getInst] isDoNotTouch}] 1] >= 0} {
       continue
     }
-    set open 0
-    foreach passage $passages {
+    set open {}
+    foreach passage $passages index {0 1 2} {
       if {$x_min < [lindex $passage 1] && $x_max > [lindex $passage 0]} {
-        set open 1
+        lappend open $index
       }
     }
-    if {$open} {
+    if {$open eq {1}} {
+      lappend channel_users [list [expr {($x_min + $x_max) / 2}] $net $far]
+      continue
+    }
+    if {[llength $open] > 0} {
       continue
     }
 
     lappend candidates [list [expr {($x_min + $x_max) / 2}] $net $far]
   }
 
+  # Nets that can cross only in the middle channel fill it at its foot. Keep the ones nearest
+  # the channel within its room, and lead the others through the west column or the east end.
+  set channel_x [expr {([$channel xMin] + [$channel xMax]) / 2}]
+  set channel_users [lsort -integer -index 0 [lmap user $channel_users {
+    list [expr {abs([lindex $user 0] - $channel_x)}] {*}$user}]]
+  set channel_room 60
+  set kept [expr {min($channel_room, [llength $channel_users])}]
+  foreach user [lrange $channel_users $kept end] {
+    lappend candidates [lrange $user 1 end]
+    set away([lindex $user 2]) 1
+  }
+  puts "Nets that cross only in the middle channel: [llength $channel_users], $kept kept there"
+
   # Give each net the nearest passage that has room, nets near the middle channel first. The
   # channel's share is small, because the reference buses, the taps and the clock trunk use it.
-  set channel_x [expr {([$channel xMin] + [$channel xMax]) / 2}]
   set candidates [lsort -integer -index 0 [lmap candidate $candidates {
     list [expr {abs([lindex $candidate 0] - $channel_x)}] {*}$candidate}]]
-  set room [list 600 60 600]
+  set room [list 600 [expr {$channel_room - $kept}] 600]
   set inserted 0
   foreach candidate $candidates {
     lassign $candidate distance centre net far
     set best ""
     foreach passage $passages index {0 1 2} {
       lassign $passage p0 p1
-      if {[lindex $room $index] <= 0} {
+      if {[lindex $room $index] <= 0 || ($index == 1 && [info exists away($net)])} {
         continue
       }
       set x [expr {max($p0 + 5000, min($p1 - 5000, $centre))}]
