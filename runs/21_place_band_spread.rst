@@ -148,6 +148,27 @@ through the channel. Run 24 was taken through detailed routing with
 so that finishing, the GDS and the sign-off run on a routed layout. Its
 figures are in the README and its misses in ``signoff/pending``.
 
+Channel room (run 25)
+---------------------
+
+Run 25 repeats run 24 from global placement on, with one change in
+``route_through_passages``: of the 141 nets that can cross only in the
+middle channel, the 60 nearest it keep it, and the others get a passage
+buffer in the west column or the east end (509 passage buffers in all).
+
+=================================  ==================  ==================
+after the clock tree               run 24              run 25
+=================================  ==================  ==================
+setup WNS, slow / fast             +0.009 / +1.905 ns  -0.004 / +1.749 ns
+hold WNS, slow / fast              +0.244 / +0.052 ns  +0.246 / +0.050 ns
+passage buffers                    428                 509
+5-pass global route, congested     1,987               1,450
+cells (clock-tree database)
+=================================  ==================  ==================
+
+The change is kept (commit e914db8). Run 25 was judged at global route and
+not routed in detail; the routed figures in the README are run 24's.
+
 Next
 ----
 
@@ -160,8 +181,6 @@ clock nets of the transmit taps. They all have the middle channel in their
 box, so ``route_through_passages`` gives them no buffer, and the channel is
 full at its foot. The next steps, in order:
 
-* Count the nets that will use the channel in its room, and lead the rest
-  through the west column or the east end.
 * Read the BIST signatures of each transmit path through one 32-bit word,
   as the coefficient read now does, so that 32 nets cross in place of 128.
 * Take the clock taps of the T band's leaf trees into the channel with the

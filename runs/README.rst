@@ -43,6 +43,7 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 22     66,121    clock tree                  -0.801     -6.072     +0.046    6,377      n/a    not recorded
 23     66,377    clock tree                  -0.094     -0.094     +0.050    not run    n/a    not recorded
 24     66,377    routed, GDS, sign-off       -6.295     -3099.418  -1.377    1,561      740    1,982,475
+25     66,377    clock tree                  -0.004     -0.025     +0.050    1,450      n/a    not recorded
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -50,13 +51,13 @@ from a synthesis of the same script minutes earlier. Hold is the worst hold
 slack before the clock tree, and from run 13 on the fast corner's after it.
 Overflow is the global placer's final overflow (below its target of 0.10)
 up to run 12, and the global router's for run 15 (1,154 edges after 10
-congestion passes) and runs 17, 18 and 22 (congested cells after 5 passes,
+congestion passes) and runs 17, 18, 22 and 25 (congested cells after 5 passes,
 with the clock's non-default rule taken off). Runs 18 and 19 are recorded
 with run 17, run 19's overflow on its detailed placement. Run 24 is the
 first routed in detail: its timing is from the extracted layout, its
 overflow the congested cells after 10 global-route passes, and its DRC
 count the detailed router's violations after five passes. Runs 21 to 24 are
-recorded in ``21_place_band_spread.rst``. Area is the design area, macros
+recorded in ``21_place_band_spread.rst``, run 25 with them. Area is the design area, macros
 included (730,262 um2 of it), where it was recorded.
 
 Records
@@ -71,7 +72,7 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``14_cts_tree_structure.rst``, ``15_route_macro_rows.rst``,
 ``16_place_tx_region.rst``, ``17_place_tx_regions.rst`` and
 ``20_cts_skew.rst`` (run 20 on run 17's detailed placement) and
-``21_place_band_spread.rst`` (runs 21 to 24). The power
+``21_place_band_spread.rst`` (runs 21 to 25). The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
 surviving mutants of the sign-off's mutation check are described in

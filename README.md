@@ -51,7 +51,10 @@ What changed in the layout since run 17 (runs/21_place_band_spread.rst):
 
 The figures below come from run 24, made with the flow of commit f58e6a7
 (place and clock tree with the default 4 threads, routing with 12), unless
-their source names another.
+their source names another. Since commit e914db8 the flow keeps only 60 of
+the nets that can cross only in the middle channel there, which took a
+5-pass global route from 1,987 to 1,450 congested cells (run 25, judged at
+global route, not routed).
 
 | target | limit | measured | source |
 |---|---|---|---|
