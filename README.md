@@ -74,7 +74,7 @@ global route, not routed).
 | power virus | highest candidate | 109.10 mW at the typical corner (106.60 mW by the timer), above 105.99 and 100.69 (estimate, placed, no tree) | run 24 netlist and placement, `tests/power/run.sh`, runs/power_virus.rst |
 | BIST group power | below the power virus | every group 10.7% or more below on both totals (estimate, placed, no tree) | run 24 netlist and placement, `tests/power/run.sh`, runs/power_virus.rst |
 | static IR drop at 1.25 x power-virus power | 2% per rail | VDD 0.933%, VSS 0.617% on the routed database | run 24, `make check-ir`, runs/ir_drop.rst |
-| DRC, LVS | clean | LVS: one VDD-VSS short from the router; DRC not finished when recorded | sign-off run of run 24 |
+| DRC, LVS | clean | LVS: one VDD-VSS short from the router. DRC not finished when recorded: its main rules gave 55 upper-metal markers over the macros | sign-off run of run 24 |
 
 ### Sign-off run of run 24
 
