@@ -177,9 +177,11 @@ proc snake {units upward} {
   return $ordered
 }
 
-# Split the clk units into strips of equal flop count, west to east, with the T band's
-# units in strips of their own. Rows A and B leave no vertical track between the T band and
-# the bands below, so a chain that hops across them there cannot be routed.
+# Split the clk units into strips of equal flop count: those below rows A and B west to east,
+# then those of the T band east to west, so that the one chain that holds both crosses at the
+# east end, beside the rows, where the passages take its hop. Rows A and B leave no vertical
+# track between the T band and the bands below, and a hop across them elsewhere gets a
+# passage buffer at placement.
 set t_band_y0 ""
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
@@ -200,10 +202,8 @@ foreach unit [lsort -integer -index 0 $core_units] {
     lappend lower_units $unit
   }
 }
-set core_total [unit_size $core_units]
-set upper_chains [expr {max(1, round($core_chains * [unit_size $upper_units] / double($core_total)))}]
-puts "core chains: $upper_chains above rows A and B ([unit_size $upper_units] flops),\
-  [expr {$core_chains - $upper_chains}] below ([unit_size $lower_units] flops)"
+puts "core chains: $core_chains over [unit_size $lower_units] flops below rows A and B and\
+  [unit_size $upper_units] in the T band"
 
 proc split_strips {units count} {
   set total [unit_size $units]
@@ -223,8 +223,7 @@ proc split_strips {units count} {
   lappend strips $strip
   return $strips
 }
-set regions [concat [split_strips $upper_units $upper_chains] \
-  [split_strips $lower_units [expr {$core_chains - $upper_chains}]]]
+set regions [split_strips [concat $lower_units [lreverse $upper_units]] $core_chains]
 
 # Order each core strip with the falling-edge flops first, downward, then the rest upward.
 # A falling-edge flop shifts half a period before the rising-edge flop behind it, so that
