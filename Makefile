@@ -227,15 +227,17 @@ SETUP_PASSES         := 1000
 
 # Routing
 MIN_ROUTE_LAYER := Metal2
-ROUTE_THREADS   := 12
+ROUTE_THREADS   := 8
 # The macro rows still overflow global routing (runs/21_place_band_spread.rst). These settings
 # let the layout go on to detailed routing, finishing and sign-off with the overflow and the
 # router's violations left in it, each listed in signoff/pending.
 GRT_ITERATIONS          := 10
+# Repair slew, capacitance, setup and hold on the global routes, with incremental rerouting
+GRT_REPAIR              := 1
 GRT_ALLOW_CONGESTION    := 1
-ROUTE_END_ITER          := 5
+ROUTE_END_ITER          := 10
 ROUTE_ACCEPT_VIOLATIONS := 1
-ANTENNA_ITERATIONS      := 0
+ANTENNA_ITERATIONS      := 1
 ANTENNA_CELL    := sg13g2_antennanp
 
 # Finishing, with the flow's OpenRCX rules, since the kit ships none
@@ -246,7 +248,8 @@ CTS_SETTINGS    := MACROS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER
                    CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE TRUNK_SPAN HOLD_MARGIN SETUP_PASSES MIN_ROUTE_LAYER \
                    MAX_SIGNAL_LAYER
 ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ANTENNA_CELL \
-                   GRT_ITERATIONS GRT_ALLOW_CONGESTION ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
+                   GRT_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR SETUP_PASSES HOLD_MARGIN \
+                   ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
                    ANTENNA_ITERATIONS
 FINISH_SETTINGS := MACROS FILL_CELLS RCX_RULES
 GDS_SETTINGS    := MACROS
@@ -272,10 +275,10 @@ finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
 $(STAMPS)/cts: FORCE | $(DETAILED_DB)
-	$(call stamp,flow/cts.tcl flow/regions.tcl $(SDC) $(DETAILED_DB),$(CTS_SETTINGS))
+	$(call stamp,flow/cts.tcl flow/regions.tcl flow/repair_holds.tcl $(SDC) $(DETAILED_DB),$(CTS_SETTINGS))
 
 $(STAMPS)/grt: FORCE | $(CTS_DB)
-	$(call stamp,flow/grt.tcl $(SDC) $(CTS_DB),$(ROUTE_SETTINGS))
+	$(call stamp,flow/grt.tcl flow/regions.tcl flow/repair_holds.tcl $(SDC) $(CTS_DB),$(ROUTE_SETTINGS))
 
 $(STAMPS)/route: FORCE | $(GRT_DB)
 	$(call stamp,flow/route.tcl $(GRT_DB),$(ROUTE_SETTINGS))

@@ -87,10 +87,17 @@ set_output_delay {*}$reg_clock -min 0.0 $reg_outputs
 
 # Scan pins
 # Chains 0 to 6 run on clk and chain 7 on reg_clk. The tester drives these pins only in shift
-# mode, so here they carry no outside budget and are timed over the whole period.
+# mode, so here they get a tenth of the period. The heads of the clk chains are falling-edge
+# registers, which leaves a scan input half a period.
+set scan_budget [expr {0.1 * $core_period}]
+set reg_scan_budget [expr {0.1 * $reg_period}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock 0.0 $core_scan_in
-set_output_delay {*}$core_clock 0.0 $core_scan_out
-set_input_delay {*}$reg_clock 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$reg_clock 0.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$reg_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[7]}]

@@ -63,5 +63,8 @@ Test
 In production test drive ``test_mode`` high, which bypasses the reset
 synchronizers and opens every clock gate, and ``scan_en`` high to shift.
 Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``reg_clk``, at 25 MHz.
-Hold both low in operation. Memory BIST is started and read through the
+Hold both low in operation. The scan ports have 40% of their clock's period
+as their budget in shift mode and 10% in operation and BIST, where the
+chains that start on falling-edge registers leave a scan input half a
+period. Memory BIST is started and read through the
 register port, group by group, at full core speed.

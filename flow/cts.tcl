@@ -584,6 +584,17 @@ file delete -force $::env(REPORT_DIR)/cts_tree.rpt
 report_tree "Tree built"
 report_corner_timing "after the tree"
 
+# Hold the cells fixed in the middle channel as they are. A larger size from repair runs past
+# the end of the channel's rows, which legalization cannot mend (DPL-0033 in run 26).
+set held 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "Fixed cells held against repair: $held"
+
 # Strengthen the core reset tree before repair. Placement buffered its 5,400 loads with
 # single-strength buffers up to 14 deep, which missed recovery at the far transmit region
 # by 0.1 ns, and timing repair left those paths alone.
@@ -608,7 +619,7 @@ while {[llength $queue] > 0} {
       if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_[0-9]+$} $master]} {
         continue
       }
-      if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+      if {$master in {sg13g2_buf_1 sg13g2_buf_2} && ![$inst isDoNotTouch]} {
         replace_cell [get_cells [$inst getName]] $reset_buffer
         incr upsized
       }
@@ -624,8 +635,11 @@ estimate_parasitics -placement
 # Repair setup, then hold with a small margin, at both corners. The setup passes are
 # bounded, because the misses left are logic depth that sizing does not recover, and an
 # unbounded run held the same worst slack from pass 218 to pass 990.
-repair_timing -setup -max_passes $::env(SETUP_PASSES) -verbose
+source [file join [file dirname [info script]] repair_holds.tcl]
+set held [release_for_repair $block]
+repair_timing -setup -max_passes $::env(SETUP_PASSES) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+restore_after_repair $held
 
 join_groups $block
 route_through_passages $block sg13g2_buf_2

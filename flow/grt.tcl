@@ -68,16 +68,58 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
   lappend options -allow_congestion
 }
 global_route {*}$options
-set congested 0
-if {[file exists $::env(REPORT_DIR)/congestion.rpt]} {
-  set stream [open $::env(REPORT_DIR)/congestion.rpt]
-  set congested [regexp -all -line {^violation type} [read $stream]]
-  close $stream
+proc congested_cells {} {
+  set congested 0
+  if {[file exists $::env(REPORT_DIR)/congestion.rpt]} {
+    set stream [open $::env(REPORT_DIR)/congestion.rpt]
+    set congested [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+  }
+  return $congested
 }
-puts "Global route: $congested congested cells, [expr {[clock seconds] - $start}] s"
+puts "Global route: [congested_cells] congested cells, [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
 report_corner_timing "at global route"
+
+# Repair on the global routes: slew, capacitance and fanout of the nets that the routes made
+# longer, then setup and hold. Each repair is legalized and only the nets that it changed are
+# routed again. Repair leaves the clock nets alone.
+source [file join [file dirname [info script]] regions.tcl]
+proc legalize_and_reroute {options} {
+  global_route -start_incremental
+  join_groups [ord::get_db_block]
+  detailed_placement -max_displacement {2000 800}
+  global_route -end_incremental {*}$options
+  estimate_parasitics -global_routing
+}
+if {$::env(GRT_REPAIR)} {
+  set incremental [lsearch -all -inline -not -regexp $options {^-congestion_iterations$|^[0-9]+$}]
+
+  source [file join [file dirname [info script]] repair_holds.tcl]
+  set held [release_for_repair [ord::get_db_block]]
+  puts "Slew and capacitance violations before repair: [sta::max_slew_violation_count] and\
+    [sta::max_capacitance_violation_count]"
+
+  # Go on to routing when a repair stops part way, with what it had done, and say so. The
+  # resizer stops on a load that it may not buffer in front of (RSZ-3006, RSZ-3009).
+  foreach {step command} [list design {repair_design} \
+      setup [list repair_timing -setup -max_passes $::env(SETUP_PASSES) -skip_buffer_removal -verbose] \
+      hold [list repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose]] {
+    if {[catch $command message]} {
+      puts "REPAIR STOPPED: $step repair at global route ended early: $message"
+    }
+    if {$step ne "setup"} {
+      legalize_and_reroute $incremental
+      report_corner_timing "after $step repair at global route"
+    }
+  }
+  restore_after_repair $held
+  puts "Global route after repair: [congested_cells] congested cells,\
+    [expr {[clock seconds] - $start}] s from the start"
+  puts "Slew and capacitance violations after repair: [sta::max_slew_violation_count] and\
+    [sta::max_capacitance_violation_count]"
+}
 
 # Repair antennas on the global routes. Each pass reroutes the repaired nets through the
 # congestion again, which took over 15 minutes a pass in run 24, so ANTENNA_ITERATIONS can

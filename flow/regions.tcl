@@ -110,6 +110,19 @@ proc place_in_channel {block insts} {
   puts "Middle channel: [llength $insts] cells placed and fixed"
 }
 
+# Name a cell's group. A transmit SRAM counts as its path's, so that the clock and repair buffers
+# in front of it stay in the T band beside its pins, and do not drop below rows A and B.
+proc group_of {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    return [$group getName]
+  }
+  if {[[$inst getMaster] isBlock] && [regexp {^g_tx\\?\[(\d)\\?\]\.u_tx\.} [$inst getName] -> path]} {
+    return tx$path
+  }
+  return outside
+}
+
 # Add each cell whose loads all lie in one group to that group: tie cells, and the buffers and
 # clock cells that the placer, the resizer and the tree builder add in front of the group's cells.
 # They carry no unit name, and left outside they stay where the unit's cells were before
@@ -136,8 +149,7 @@ proc join_groups {block} {
               [string match clkload* [[$load getInst] getName]]} {
             continue
           }
-          set group [[$load getInst] getGroup]
-          lappend groups [expr {$group eq "NULL" ? "outside" : [$group getName]}]
+          lappend groups [group_of [$load getInst]]
         }
       }
       # Give a cell without loads, such as the tree's dummy loads, its driver's group
@@ -321,6 +333,7 @@ proc route_through_passages {block master_name} {
       continue
     }
     set far [expr {$driver_y >= $wall_y1 - 1000 ? $below : $above}]
+    set driver_above($net) [expr {$driver_y >= $wall_y1 - 1000}]
     if {[llength $far] == 0 || [lsearch -exact [lmap iterm $far {[$iterm getInst] isDoNotTouch}] 1] >= 0} {
       continue
     }
@@ -380,27 +393,41 @@ proc route_through_passages {block master_name} {
     set index [lindex $best 2]
     lset room $index [expr {[lindex $room $index] - 1}]
 
-    # Spread the passage's buffers across its width, a row apart when a line is full
+    # Spread the passage's buffers across its width, a row apart when a line is full. One buffer
+    # stands at each end of the passage, so that the wire between them runs straight through
+    # it, and neither wire beyond them has the macros in its box to cut across.
     lassign [lindex $passages $index] p0 p1
     set used [incr count($index)]
     set span [expr {$p1 - $p0 - 10000}]
     set along [expr {$used * 4000}]
     set line [expr {$along / $span}]
     set buffer_x [expr {$p0 + 5000 + $along % $span}]
-    set buffer_y [expr {($wall_y0 + $wall_y1) / 2 + ($line % 2 ? -1 : 1) * (($line + 1) / 2) * 3780}]
+    set top_y [expr {$wall_y1 + $line * 3780}]
+    set bottom_y [expr {$wall_y0 - ($line + 1) * 3780}]
+    if {$driver_above($net)} {
+      set ends [list $top_y $bottom_y]
+    } else {
+      set ends [list $bottom_y $top_y]
+    }
     set name [string map {\\ "" [ _ ] _ . _} [$net getName]]
-    set buffer [odb::dbInst_create $block $master passage_$name]
-    set far_net [odb::dbNet_create $block passage_$name]
+    set entry [odb::dbInst_create $block $master passage_$name]
+    set exit [odb::dbInst_create $block $master passage_${name}_exit]
+    set middle_net [odb::dbNet_create $block passage_$name]
+    set far_net [odb::dbNet_create $block passage_${name}_exit]
     foreach iterm $far {
       $iterm disconnect
       $iterm connect $far_net
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $far_net
-    $buffer setLocation $buffer_x $buffer_y
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    incr inserted
+    [$entry findITerm A] connect $net
+    [$entry findITerm X] connect $middle_net
+    [$exit findITerm A] connect $middle_net
+    [$exit findITerm X] connect $far_net
+    foreach buffer [list $entry $exit] buffer_y $ends {
+      $buffer setLocation $buffer_x $buffer_y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+    }
+    incr inserted 2
   }
   puts "Buffers added in the passages of rows A and B: $inserted"
 }

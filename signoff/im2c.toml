@@ -30,12 +30,13 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Scan pins in operation and BIST, where the tester drives nothing and no outside budget applies
+# Scan pins in operation and BIST, where the tester drives nothing. A tenth of the period, since
+# the clk chains start on falling-edge registers.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 # Reference histories
 [[macro]]
