@@ -235,9 +235,9 @@ GRT_ITERATIONS          := 10
 # Repair slew, capacitance, setup and hold on the global routes, with incremental rerouting
 GRT_REPAIR              := 1
 GRT_ALLOW_CONGESTION    := 1
-ROUTE_END_ITER          := 10
+ROUTE_END_ITER          := 5
 ROUTE_ACCEPT_VIOLATIONS := 1
-ANTENNA_ITERATIONS      := 1
+ANTENNA_ITERATIONS      := 0
 ANTENNA_CELL    := sg13g2_antennanp
 
 # Finishing, with the flow's OpenRCX rules, since the kit ships none

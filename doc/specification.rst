@@ -532,7 +532,10 @@ Full scan with 8 chains: 7 on ``clk``, balanced by length, and one on
 ``reg_clk``, so no chain crosses a clock. Chains are stitched by location,
 end on no synchronizer, and start with the falling-edge wrapper registers.
 In ``test_mode`` the reset synchronizers are bypassed and every clock gate
-is enabled through its test input.
+is enabled through its test input. The scan ports have 40% of their clock's
+period as their budget in ``shift`` and 10% in ``func`` and ``mbist``,
+because a chain that starts on a falling-edge register leaves its scan input
+half a period.
 
 Memory BIST follows the shared-generator structure of "Cost/Quality
 Trade-off in Synthesis for BIST" (section 5): one March C- generator, a

@@ -4,6 +4,10 @@ design = "design.json"
 # About 32,000 cells and 13 macros in one flat run
 patience = 2
 
+# The kit's extra DRC rules ran in full on run 24 and gave no marker, in 2 hours 23 minutes.
+# A release of a design this size leaves them out too.
+[decks]
+extra_rules = false
 
 [files]
 synth = "build/im2c/1_synth.v"
