@@ -1,6 +1,9 @@
 Run 26: crossings of rows A and B, repair at global route
 =========================================================
 
+Run 26 was made with the flow of commit 29923c4, from the same netlist as
+run 24.
+
 Run 25's global route still crossed the macro rows where no track exists. A
 5-pass route of its clock-tree database left 1,450 congested cells, 933 of
 them vertical edges of zero capacity over rows A and B, used by 63 nets:
@@ -112,14 +115,47 @@ before repair (slow / fast hold)
 setup / hold WNS after repair at   not repaired        -0.704 / -0.378 ns
 global route
 congested cells after repair       1,561               2,040
+router violations after 6 passes   740                 972 (814 shorts,
+                                                       728 of them to a
+                                                       supply)
+antenna violations                 297                 301
+routed setup WNS / TNS, slow       -6.295 / -3,099 ns  -5.274 / -2,658 ns
+(OpenRCX)
+routed hold WNS / TNS, slow        -2.279 / -229 ns    -0.583 / -1.7 ns
+routed hold WNS / TNS, fast        -1.377 / -180 ns    -0.589 / -6.6 ns
+slew / capacitance pins, slow      1,445 / 403         1,441 / 434
+clk skew / insertion (own check)   0.57 / 2.29 ns      0.55 / 2.28 ns
+hold buffers (own check)           0.40%               1.32% (1,029 cells)
 =================================  ==================  ==================
 
-Run 26 still overflows. Most of the 1,515 zero-capacity edges are now
-crossed by nets whose pins all lie on one side of the rows: the T band's
-horizontal tracks towards the west column and the east end are full (363
-congested horizontal cells there), and the router detours below the rows
-and back. The passages move the crossings, but the T band cannot carry
-the number of nets that cross.
+The routed setup misses are the reads that cross the rows through a
+passage: the coefficient read (``g_tx[0].u_tx.leak_rd_data[1]_reg`` to
+``u_reg.read_stage[1]_reg``, -5.27 ns) and the BIST signatures
+(``u_mem_hb2.u_check.misr[8]_reg`` to ``u_reg.read_stage[8]_reg``,
+-4.97 ns). Repair at global route cut the routed hold misses to a few
+endpoints.
+
+The sign-off run of run 26 (28 minutes, without the extra DRC rules)
+passed 23 checks and left routing, antenna, drc, lvs, slack, clocks and
+electrical open, each on the pending list::
+
+  fail setup/func/slow_1p08V_125C: -6.4346 ns (at least 0),
+    g_tx[0].u_tx.leak_rd_data[1]_reg/Q to u_reg.read_stage[1]_reg/D;
+    2622 of 19681 endpoints miss
+  fail hold/func/fast_1p32V_m40C: -0.47157 ns (at least 0),
+    u_bist.phase[2]_reg/Q to g_tx[0].u_tx.ref_data[12]_reg/SCD;
+    16 of 19676 endpoints miss
+  fail port_skew/func/slow_1p08V_125C/clk: 0.54915 ns (at most 0.5)
+  fail shorts: 116 shorts
+  drc: M4.b 70, M4.e 33, M5.b 14, M2.b 2, M5.e 1, V4.b 1
+
+Run 26 still overflows. Its 10-pass route left 1,515 zero-capacity edges
+over the rows, used by 85 nets. The ones read (BIST signatures and passage
+nets) have all their pins on one side of the rows: the T band's horizontal
+tracks towards the west column and the east end are full (363 congested
+horizontal cells there), and the router detours below the rows and back.
+The passages move the crossings, but the T band cannot carry the number of
+nets that cross.
 
 The hold misses left at global route are the scan inputs of the reference
 registers in the middle channel (``g_tx[0].u_tx.ref_data[12]_reg/SCD``),
@@ -130,7 +166,8 @@ Next
 
 * Cut the number of nets that cross: read the BIST signatures of each
   transmit path through one 32-bit word, so that 32 nets cross in place of
-  128.
+  128, and give the register reads from the transmit paths a pipeline
+  stage, since they miss setup by 5 ns across the passages.
 * Let repair buffer the nets of the channel's fixed cells, and put back
   their sizes afterwards instead.
 * Add the ECO stage once the global route has no overflow.

@@ -44,6 +44,7 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 23     66,377    clock tree                  -0.094     -0.094     +0.050    not run    n/a    not recorded
 24     66,377    routed, GDS, sign-off       -6.295     -3099.418  -1.377    1,561      740    1,982,475
 25     66,377    clock tree                  -0.004     -0.025     +0.050    1,450      n/a    not recorded
+26     66,377    routed, GDS, sign-off       -5.274     -2658.414  -0.589    2,040      972    1,999,516
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -57,7 +58,9 @@ with run 17, run 19's overflow on its detailed placement. Run 24 is the
 first routed in detail: its timing is from the extracted layout, its
 overflow the congested cells after 10 global-route passes, and its DRC
 count the detailed router's violations after five passes. Runs 21 to 24 are
-recorded in ``21_place_band_spread.rst``, run 25 with them. Area is the design area, macros
+recorded in ``21_place_band_spread.rst``, run 25 with them. Run 26 is routed
+like run 24, but its overflow is counted after the repair at global route
+and its detailed router ran as many passes as run 24's. Area is the design area, macros
 included (730,262 um2 of it), where it was recorded.
 
 Records
@@ -72,7 +75,8 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``14_cts_tree_structure.rst``, ``15_route_macro_rows.rst``,
 ``16_place_tx_region.rst``, ``17_place_tx_regions.rst`` and
 ``20_cts_skew.rst`` (run 20 on run 17's detailed placement) and
-``21_place_band_spread.rst`` (runs 21 to 25). The power
+``21_place_band_spread.rst`` (runs 21 to 25) and ``26_passages_repair.rst``.
+The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
 surviving mutants of the sign-off's mutation check are described in
@@ -82,7 +86,7 @@ unrouted clock-tree database are in ``finish_gds_unrouted.rst``.
 Placement picture
 -----------------
 
-``im2c_placed.png`` shows the placement density of the last run (run 24),
+``im2c_placed.png`` shows the placement density of the last run (run 26),
 with the power grid hidden. Rows A and B are the upper macro row, row C the
 lower. ``im2c_routed.png`` shows its routed layout without supplies and fill
 cells (``make picture``).
