@@ -31,8 +31,8 @@ setup misses by over 6 ns on the reads that cross the rows.
   failed item on the pending list (runs/signoff_run24.rst). The extra rules
   gave no marker, so later runs leave them out, as a release of a design
   this size does.
-- Run 26 (flow of commit 29923c4) is the current layout, and its sign-off
-  run is summed up below. Every miss stands in `signoff/pending` with its
+- Run 26 (flow of commit 29923c4) is the current layout. Its full sign-off
+  run, without the extra DRC rules, ended SIGNOFF OPEN (summed up below). Every miss stands in `signoff/pending` with its
   figure.
 
 The RTL was frozen at commit 3f4c063 and has had one change since, with its
@@ -91,7 +91,10 @@ their source names another.
 database, netlist and GDS, without the extra DRC rules, and ended in 28
 minutes with SIGNOFF FAIL: the run wrote the first row of
 `runs/signoff.csv` itself, so its record check passed and the pending row
-for it was stale. That row is removed. @RERUN@ The results by check:
+for it was stale. That row is removed. A second full run after that, on the same layout,
+ended in 28 minutes with **SIGNOFF OPEN**: 23 checks passed, the record check
+found all 17 figures within 2% of the recorded row, and routing, antenna,
+drc, lvs, slack, clocks and electrical are open. The results by check:
 
 | result | checks |
 |---|---|
