@@ -32,7 +32,10 @@ ASPECT            := 5
 CORE_MARGIN       := 20
 MAX_LOCAL_DENSITY := 60
 MACRO_HALO        := 10
-MIDDLE_CHANNEL    := 100
+# At 100 um the middle channel held all 211 congested global-route cells of run 29 (Metal4 and
+# Metal2 across the rows) and the router led four nets over the SRAM edges beside it, where they
+# shorted to the macros' Metal4 supply pins. The outline leaves 486 um at each end of rows A and B.
+MIDDLE_CHANNEL    := 160
 WEST_PASSAGE      := 60
 TX_REGION_DENSITY := 40
 
@@ -266,6 +269,7 @@ ROUTE_THREADS   := 8
 GRT_ITERATIONS          := 10
 # Repair slew, capacitance, setup and hold on the global routes, with incremental rerouting
 GRT_REPAIR              := 1
+GRT_REPAIR_MARGIN       := 25
 GRT_ALLOW_CONGESTION    := 1
 # Keep the clock tree's double-width rule at global route
 CLOCK_NDR               := 1
@@ -275,7 +279,9 @@ ANTENNA_ITERATIONS      := 0
 ANTENNA_CELL    := sg13g2_antennanp
 # Antenna repair runs as a stage of its own on the repaired global routes
 ANTENNA_PASSES  := 3
-ANTENNA_MARGIN  := 10
+# Percent of the ratio kept in hand at global route: with 10, detailed routing's own layer
+# choices left 25 nets over the rule in run 29
+ANTENNA_MARGIN  := 30
 
 # Finishing, with the flow's OpenRCX rules, since the kit ships none
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -285,7 +291,7 @@ CTS_SETTINGS    := MACROS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER
                    CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE TRUNK_SPAN HOLD_MARGIN SETUP_PASSES MIN_ROUTE_LAYER \
                    MAX_SIGNAL_LAYER CTS_LEAF_BUFFERS CTS_LEAF_SLEW TAP_FEED_UM PORT_BUFFER REPAIR_MARGIN
 ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ANTENNA_CELL \
-                   GRT_ITERATIONS GRT_ALLOW_CONGESTION CLOCK_NDR GRT_REPAIR SETUP_PASSES HOLD_MARGIN \
+                   GRT_ITERATIONS GRT_ALLOW_CONGESTION CLOCK_NDR GRT_REPAIR GRT_REPAIR_MARGIN SETUP_PASSES HOLD_MARGIN \
                    ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
                    ANTENNA_ITERATIONS
 ANTENNA_SETTINGS := MACROS ROUTE_THREADS ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN

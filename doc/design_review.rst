@@ -284,6 +284,19 @@ that exercises them yet.
      - None needed. An event in the cycle of a clear still wins, so none is
        lost.
      - ``overrun``
+   * - C11
+     - The receive and correlator wrappers took the BIST broadcast's second
+       stage from ``u_bist`` itself. Each wrapper launches it on the
+       falling edge, so the path crossed the die in half a cycle and missed
+       setup by 0.625 ns on routed run 29
+       (``u_bist.bist_addr[7]_reg`` to
+       ``g_rx[0].u_rx.u_mem_coef.bist_men_q_reg``, 58 endpoints).
+     - high
+     - Every receive path and the correlator register the first stage
+       beside their macros, as the transmit paths already did. The
+       generator keeps only the first stage, and no cycle changes at any
+       macro.
+     - ``bist_rx``, ``bist_tx`` and the sign-off's setup check on run 30
 
 Locked limit against the plan
 -----------------------------

@@ -476,10 +476,10 @@ row A       64 um     half-band lines A0 (tx0 stage 1), A1 (tx0 stage 2),
 T band      196 um    transmit path 0 at the west, path 1 at the east
 ==========  ========  =====================================================
 
-A west column of 486 um, free of row A and B macros, carries the register
+A west column of 456 um, free of row A and B macros, carries the register
 request and read word of the transmit register slice and the BIST broadcast
 from the R band to the T band. A middle channel
-of 100 um between A1/B1 and A2/B2 carries the clock trunk and the two
+of 160 um between A1/B1 and A2/B2 carries the clock trunk and the two
 reference buses down to the M band. Macros have halos of 10 um. The M and R
 bands are sized from the per-unit cell areas at no more than 60% local
 density. The T band is sized so that the transmit cells fill 40% of it,
@@ -500,7 +500,10 @@ the four transmit compare flags and two overrun strobes, scan, the resets
 and the clock. Each is registered near both ends of its passage, so that no
 path crosses the rows in one cycle, except the transmit hold and clear.
 Those are loaded in each path from the BIST generator's next state, so that
-they keep their timing at the path, and are timed as one-cycle paths:
+they keep their timing at the path, and are timed as one-cycle paths.
+Every receive path and the correlator also register the BIST first stage
+beside their own macros, because each wrapper launches the broadcast on the
+falling edge, half a cycle after the register that feeds it:
 
 ===========================  ====  ==========================================
 signal                       nets  registered at

@@ -295,6 +295,44 @@ foreach net [clock_nets {clk reg_clk} {^sg13g2_(buf|inv|slgcp)_}] {
   }
 }
 
+# Give every register that hangs on a branch net of the tree, beside buffers of the next level,
+# a leaf buffer of its own at the register. In run 29 g_tx[0].u_tx.u_hb.pair[5]_reg sat on a
+# level-3 net of the transmit path's gated clock, 700 um from its sg13g2_buf_16 driver, and its
+# clock pin read 179 ps of slew at the typical corner, against 150. The new buffers are leaves,
+# so the sizing below gives them the size that their one load needs.
+set lone_master [[ord::get_db] findMaster [lindex $::env(CTS_LEAF_BUFFERS) 0]]
+set lone 0
+foreach net [clock_nets {clk reg_clk} {^sg13g2_(buf|inv|slgcp)_}] {
+  set loads [input_iterms $net]
+  set branch 0
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|slgcp)_} [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
+      set branch 1
+      break
+    }
+  }
+  if {!$branch} {
+    continue
+  }
+  foreach iterm $loads {
+    if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $lone_master clkbuf_lone_$lone]
+    set leaf [odb::dbNet_create $block clknet_lone_$lone]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $iterm connect $leaf
+    $buffer setLocation {*}[center_of $iterm]
+    $buffer setPlacementStatus PLACED
+    incr lone
+  }
+}
+puts "Registers on branch nets of the tree given a leaf buffer: $lone"
+
 # Time the tree as built
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

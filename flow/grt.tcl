@@ -103,7 +103,11 @@ if {$::env(GRT_REPAIR)} {
 
   # Go on to routing when a repair stops part way, with what it had done, and say so. The
   # resizer stops on a load that it may not buffer in front of (RSZ-3006, RSZ-3009).
-  foreach {step command} [list design [list repair_design_around_fixed $held] \
+  # Design repair keeps GRT_REPAIR_MARGIN percent of slew and capacitance in hand: on run 29 the
+  # extracted wires of the longest nets carried a third more than the global routes promised
+  # (u_reg.txreq_target[4]_reg/Q at 401 fF against 300, u_corr.cell$2332/Y at 3.2 ns against 2.5).
+  set margins [list -slew_margin $::env(GRT_REPAIR_MARGIN) -cap_margin $::env(GRT_REPAIR_MARGIN)]
+  foreach {step command} [list design [list repair_design_around_fixed $held {*}$margins] \
       setup [list repair_timing -setup -max_passes $::env(SETUP_PASSES) -skip_buffer_removal -verbose] \
       hold [list repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose]] {
     if {[catch $command message]} {

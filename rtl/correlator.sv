@@ -26,11 +26,11 @@ module correlator #(
   input  logic [7:0]       acc_rd_addr,
   output logic [31:0]      acc_rd_data,
   output logic             acc_rd_error,
-  input  logic             bist_en,
-  input  logic             bist_men,
-  input  logic             bist_wen,
-  input  logic [7:0]       bist_addr,
-  input  logic             bist_data,
+  input  logic             bist_stage_en,
+  input  logic             bist_stage_men,
+  input  logic             bist_stage_wen,
+  input  logic [7:0]       bist_stage_addr,
+  input  logic             bist_stage_data,
   input  logic             bist_clear,
   output logic [31:0]      bist_misr,
   output logic             bist_fail
@@ -39,6 +39,11 @@ module correlator #(
   import booth::*;
 
   logic               rst_n;
+  logic               bist_en;
+  logic               bist_men;
+  logic               bist_wen;
+  logic [7:0]         bist_addr;
+  logic               bist_data;
   logic               gclk;
   logic               gate_on;
   logic               refuse;
@@ -118,6 +123,24 @@ module correlator #(
     .test_mode (test_mode),
     .rst_n     (rst_n)
   );
+
+  // Take the second stage of the BIST broadcast here, beside the macros, as the transmit
+  // paths do: the wrappers launch it on the falling edge, half a cycle after this register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en   <= 1'b0;
+      bist_men  <= 1'b0;
+      bist_wen  <= 1'b0;
+      bist_addr <= '0;
+      bist_data <= 1'b0;
+    end else begin
+      bist_en   <= bist_stage_en;
+      bist_men  <= bist_stage_men;
+      bist_wen  <= bist_stage_wen;
+      bist_addr <= bist_stage_addr;
+      bist_data <= bist_stage_data;
+    end
+  end
 
   // Check a start. No run starts while any BIST group runs, whatever macros it
   // holds, so that the run's power never adds to a group's.

@@ -138,19 +138,14 @@ module im2c #(
   logic                  bist_refused;
   logic [1:0]            hold_tx_next;
   logic [1:0]            clear_tx_next;
-  logic [1:0]            stage_enable_tx;
+  logic [4:0]            stage_group_en;
   logic                  stage_men;
   logic                  stage_wen;
   logic [7:0]            stage_addr;
   logic                  stage_data;
   logic [3:0]            hold_rx;
   logic                  hold_corr;
-  logic [4:0]            bist_group_en;
   logic [4:0]            bist_group_clear;
-  logic                  bist_men;
-  logic                  bist_wen;
-  logic [7:0]            bist_addr;
-  logic                  bist_data;
   logic [12:4][31:0]     bist_misr;
   logic [12:0]           bist_fail;
 
@@ -197,7 +192,7 @@ module im2c #(
       .ref_valid       (ref_valid[t]),
       .ref_data        (ref_data[t]),
       .overrun         (tx_overrun[t]),
-      .bist_stage_en   (stage_enable_tx[t]),
+      .bist_stage_en   (stage_group_en[t]),
       .bist_stage_men  (stage_men),
       .bist_stage_wen  (stage_wen),
       .bist_stage_addr (stage_addr),
@@ -267,11 +262,11 @@ module im2c #(
       .corr_x_q       (corr_x_q[p]),
       .corr_ref_valid (corr_ref_valid[p]),
       .corr_ref       (corr_ref[p]),
-      .bist_en        (bist_group_en[2 + p / 2]),
-      .bist_men       (bist_men),
-      .bist_wen       (bist_wen),
-      .bist_addr      (bist_addr),
-      .bist_data      (bist_data),
+      .bist_stage_en   (stage_group_en[2 + p / 2]),
+      .bist_stage_men  (stage_men),
+      .bist_stage_wen  (stage_wen),
+      .bist_stage_addr (stage_addr),
+      .bist_stage_data (stage_data),
       .bist_clear     (bist_group_clear[2 + p / 2]),
       .bist_misr      (rx_misr[p]),
       .bist_fail      (rx_fail[p])
@@ -304,11 +299,11 @@ module im2c #(
     .acc_rd_addr  (acc_rd_addr),
     .acc_rd_data  (acc_rd_data),
     .acc_rd_error (acc_rd_error),
-    .bist_en      (bist_group_en[4]),
-    .bist_men     (bist_men),
-    .bist_wen     (bist_wen),
-    .bist_addr    (bist_addr),
-    .bist_data    (bist_data),
+    .bist_stage_en   (stage_group_en[4]),
+    .bist_stage_men  (stage_men),
+    .bist_stage_wen  (stage_wen),
+    .bist_stage_addr (stage_addr),
+    .bist_stage_data (stage_data),
     .bist_clear   (bist_group_clear[4]),
     .bist_misr    (acc_misr),
     .bist_fail    (acc_fail)
@@ -328,13 +323,8 @@ module im2c #(
     .clear_tx_next   (clear_tx_next),
     .hold_rx     (hold_rx),
     .hold_corr   (hold_corr),
-    .group_en    (bist_group_en),
     .group_clear (bist_group_clear),
-    .bist_men    (bist_men),
-    .bist_wen    (bist_wen),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .stage_enable_tx (stage_enable_tx),
+    .stage_group_en (stage_group_en),
     .stage_men   (stage_men),
     .stage_wen   (stage_wen),
     .stage_addr  (stage_addr),

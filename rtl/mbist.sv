@@ -14,13 +14,8 @@ module mbist (
   output logic [1:0] clear_tx_next,
   output logic [3:0] hold_rx,
   output logic       hold_corr,
-  output logic [4:0] group_en,
   output logic [4:0] group_clear,
-  output logic       bist_men,
-  output logic       bist_wen,
-  output logic [7:0] bist_addr,
-  output logic       bist_data,
-  output logic [1:0] stage_enable_tx,
+  output logic [4:0] stage_group_en,
   output logic       stage_men,
   output logic       stage_wen,
   output logic [7:0] stage_addr,
@@ -220,8 +215,10 @@ module mbist (
     endcase
   end
 
-  // Pipeline the broadcast by two stages. Group enables move with the
-  // operations, so the idle cycles either side of BIST_EN hold at the macros.
+  // Take the first stage of the broadcast here. Each transmit path, receive path and the
+  // correlator takes the second stage beside its macros, so that no path from this
+  // generator reaches a wrapper's falling-edge registers in half a cycle. Group enables move
+  // with the operations, so the idle cycles either side of BIST_EN hold at the macros.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stage_enable <= '0;
@@ -229,26 +226,15 @@ module mbist (
       stage_wen    <= 1'b0;
       stage_addr   <= '0;
       stage_data   <= 1'b0;
-      group_en     <= '0;
-      bist_men     <= 1'b0;
-      bist_wen     <= 1'b0;
-      bist_addr    <= '0;
-      bist_data    <= 1'b0;
     end else begin
       stage_enable <= march_enable;
       stage_men    <= march_men;
       stage_wen    <= march_men & march_wen;
       stage_addr   <= address;
       stage_data   <= march_men & march_data;
-      group_en     <= stage_enable;
-      bist_men     <= stage_men;
-      bist_wen     <= stage_wen;
-      bist_addr    <= stage_addr;
-      bist_data    <= stage_data;
     end
   end
 
-  // The transmit paths take the second stage themselves
-  assign stage_enable_tx = stage_enable[1:0];
+  assign stage_group_en = stage_enable;
 
 endmodule

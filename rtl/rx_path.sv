@@ -40,17 +40,22 @@ module rx_path #(
   output logic [15:0]     corr_x_q,
   output logic            corr_ref_valid,
   output logic [15:0]     corr_ref,
-  input  logic            bist_en,
-  input  logic            bist_men,
-  input  logic            bist_wen,
-  input  logic [7:0]      bist_addr,
-  input  logic            bist_data,
+  input  logic            bist_stage_en,
+  input  logic            bist_stage_men,
+  input  logic            bist_stage_wen,
+  input  logic [7:0]      bist_stage_addr,
+  input  logic            bist_stage_data,
   input  logic            bist_clear,
   output logic [1:0][31:0] bist_misr,
   output logic [1:0]      bist_fail
 );
 
   logic                  rst_n;
+  logic                  bist_en;
+  logic                  bist_men;
+  logic                  bist_wen;
+  logic [7:0]            bist_addr;
+  logic                  bist_data;
   logic                  start;
   logic [4:0]            phase;
   logic                  gain_strobe;
@@ -86,6 +91,24 @@ module rx_path #(
     .test_mode (test_mode),
     .rst_n     (rst_n)
   );
+
+  // Take the second stage of the BIST broadcast here, beside the macros, as the transmit
+  // paths do: the wrappers launch it on the falling edge, half a cycle after this register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en   <= 1'b0;
+      bist_men  <= 1'b0;
+      bist_wen  <= 1'b0;
+      bist_addr <= '0;
+      bist_data <= 1'b0;
+    end else begin
+      bist_en   <= bist_stage_en;
+      bist_men  <= bist_stage_men;
+      bist_wen  <= bist_stage_wen;
+      bist_addr <= bist_stage_addr;
+      bist_data <= bist_stage_data;
+    end
+  end
 
   rx_cancel u_cancel (
     .clk          (clk),
