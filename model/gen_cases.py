@@ -484,8 +484,8 @@ def case_reset_core():
     traffic(m, rng, restart, restart + 1500, (0, 1))
 
     # Cut a BIST start with a core reset pulse shorter than a clk period while the port
-    # holds the request. The core leaves reset with the request still high and must
-    # carry it out once, so BIST_STATUS shows no refused second start.
+    # holds the request. The port raises the request again once the core has settled,
+    # and the core must carry it out once, so BIST_STATUS shows no refused second start.
     pulse = max(m.thread_idle(), restart + 1500) + 200
     m.write(pulse, ADDR_BIST_CTRL, bist_word(0), core_pulse=True,
             note="group 0 start cut by a core reset pulse")

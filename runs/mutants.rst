@@ -60,13 +60,14 @@ does: the core takes the stale request, and the port requests again once
 it sees the core up, so the write is carried out twice. The specification
 sets no minimum width for ``rst_n``, so this pulse is legal.
 
-The testbench has a write event ``WRP`` for this. It drops ``rst_n`` 0.5 ns
-after one of the first four reg_clk edges of the transfer, picking the edge
-whose next clk edge is 2.0 to 4.6 ns away, and raises it 0.6 ns before that
-clk edge. Four edges always include one in that range, because the phase
-steps by 1.897 ns a reg_clk period. ``reset_core`` ends with a group 0 start
-given this way (a 1.694 ns pulse at cycle 19,255) and reads ``BIST_STATUS``.
-The mutant takes the start twice, and the second is refused:
+The testbench write event ``WRP`` was added for this. On that commit it
+dropped ``rst_n`` 0.5 ns after one of the first four reg_clk edges of the
+transfer, picking the edge whose next clk edge was 2.0 to 4.6 ns away, and
+raised it 0.6 ns before that clk edge. Four edges always include one in that
+range, because the phase steps by 1.897 ns a reg_clk period. ``reset_core``
+ends with a group 0 start given this way (a 1.694 ns pulse at cycle 19,255)
+and reads ``BIST_STATUS``. The mutant took the start twice, and the second
+was refused:
 
 ::
 
@@ -136,25 +137,86 @@ What went unchecked
 -------------------
 
 The sweep of ``bist_tx`` relies on the exact clock periods of the testbench,
-and the pulse of ``WRP`` on the phase of the two clocks at the chosen edge.
-A change of either period keeps both runs passing but can stop them from
-reaching the cycle that catches the mutants, so rerun the mutation check
-after such a change. The gate-level simulation of the new runs was not
-done, because there is no final netlist yet.
+and the pulse of ``WRP`` on the ratio of the two periods (see Mutant 100
+after the unit reset stages). A change of either period keeps both runs
+passing but can stop them from reaching the cycle that catches the mutants,
+so rerun the mutation check after such a change. The gate-level simulation
+of the new runs was not done, because there is no final netlist yet.
 
 Mutant 100 after the unit reset stages
 --------------------------------------
 
-On commit 090cd7b the sign-off mutation check passed both items, and
-mutant 100 survived again (``reg_port.sv`` line 175, ``settle`` never
-reset). It now changes nothing at the ports with the clocks of the
-specification. The mutant can take a stale request only if ``req_level``
-is still high at the fourth ``clk`` edge after ``rst_n`` rises, the first
-edge at which the core side leaves ``CORE_SETTLE`` without its count. The
-port drops ``req_level`` at the first ``reg_clk`` edge after ``rst_n``
-falls, at most 20 ns later, and the fourth ``clk`` edge comes at least
-3 x 7.299 = 21.9 ns after the rise. A faster ``reg_clk`` drops the level
-earlier. The port's new wait for ``core_ready`` only moves its next take a
-cycle earlier under the mutant. The ``WRP`` pulse of ``reset_core`` still
-runs, and no bench run can show the mutant, so it is listed here as
-equivalent by this argument, without a formal proof.
+Commit 090cd7b added a reset stage to every core unit, so the core side of
+the register port now leaves reset at the third ``clk`` edge after ``rst_n``
+rises, and made the port wait for a synchronized ``core_ready`` level from
+the core before it takes or repeats a request (specification, section
+Resets and clock domains, and design review, finding C2). Mutant 100 then
+survived the sign-off mutation check at ``reg_port.sv`` line 175, and an
+earlier version of this section listed it as equivalent.
+
+The double write of the original stimulus can no longer happen. The mutant
+takes a stale request only if ``req_level`` is still high at the fourth
+``clk`` edge after ``rst_n`` rises. The port drops the level at the first
+``reg_clk`` edge after ``rst_n`` falls, at most 20 ns later, and the fourth
+``clk`` edge comes at least 3 x 7.299 = 21.9 ns after the rise, whatever the
+pulse width.
+
+The mutant still changes ``reg_ack``. Without the settle cycles the core sets
+``core_ready`` at the fifth ``clk`` edge after the release instead of the
+seventh. The port samples the level from the third ``reg_clk`` edge after the
+release, once its own copy of the core reset has cleared. When the seventh
+``clk`` edge comes after that third ``reg_clk`` edge, the real port sees the
+level one edge later than the mutant, and a write held through the reset is
+raised again and acknowledged one edge later. The old ``WRP`` pulse released
+``rst_n`` 0.6 ns before a ``clk`` edge, 16.0 to 18.6 ns before the next
+``reg_clk`` edge. The seventh ``clk`` edge then always comes before the third
+``reg_clk`` edge, so both versions acknowledged on the same edge, and no run
+checked that edge anyway.
+
+``WRP`` now drops ``rst_n`` 16 ns after the first ``reg_clk`` edge that
+samples the request and releases it 1 ns before the next edge, a pulse of
+3 ns. The core may hold the request in its synchronizer by then, but cannot
+have finished the write. The seventh ``clk`` edge falls 43.8 to 51.1 ns after
+the release, between the third (41 ns) and the fourth (61 ns) ``reg_clk``
+edge, at every phase of ``clk``. The testbench counts the edges of both clocks
+from the release, predicts the edge of ``reg_ack`` and fails the run on any
+other edge. Counted in edges of each clock after the release, the sequence
+is:
+
+==================================  ===========  ========  ==========
+event                               clock        real RTL  mutant 100
+==================================  ===========  ========  ==========
+``core_ready`` set                  ``clk``      7         5
+``core_ready`` sampled by the port  ``reg_clk``  4         3
+request raised again                ``reg_clk``  6         5
+write finished                      ``clk``      4 later   4 later
+``reg_ack`` rises                   ``reg_clk``  10        9
+==================================  ===========  ========  ==========
+
+The ``BIST_STATUS`` read after the write still checks that the group 0 start
+is taken once. The mutant fails ``reset_core`` at the acknowledge:
+
+::
+
+    %Error: 140733.100 ns: cycle 19281, reg_clk edge 7036: write cut by the core reset acknowledged at reg_clk edge 9 after the release, expected 10
+
+The runs below are on commit c0962de with the testbench change.
+``signoff run signoff/im2c.toml --only lock,design,bench -j 4`` passed all
+12 runs (``bench`` 16 of 16 items), and ``--only coverage`` gave the same
+figures as before the change (lines 99.86%, 1467 of 1469, branches 99.52%,
+624 of 627). ``--only mutants -j 4`` passed, with mutant 100 caught by
+``test=reset_core``, where the run before the change caught 19 of the 20
+control mutants:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 281 s
+    all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 2 set aside)
+
+The mutant was also applied by hand to a copy of the RTL, and ``reset_core``
+was run with the first ``reg_clk`` edge moved over 60 offsets from 0.05 to
+19.6 ns and from four random starts. The real RTL acknowledged on the tenth
+edge and passed every time, and the mutant acknowledged on the ninth and
+failed every time. The gate-level simulation and the other sign-off checks
+were not run for this change. The vector files are unchanged.

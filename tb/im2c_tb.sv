@@ -191,9 +191,14 @@ module im2c_tb;
   int               transfers_done = 0;
   logic [31:0]      status_at_end = '0;
   bit               status_read = 1'b0;
-  int               pulse_edges = -1;
-  int               pulses_given = 0;
-  real              clk_rise_ns = 0.0;
+  bit               pulse_armed = 1'b0;
+  bit               pulse_given = 1'b0;
+  bit               pulse_watch = 1'b0;
+  int               core_edges = 0;
+  int               port_edges = 0;
+  int               ready_edge = 0;
+  int               write_edges = 0;
+  int               done_edge = 0;
 
   // A Verilator run stops at the first $error unless told otherwise, so every
   // mismatch is printed as an error line and counted, and the verdict
@@ -557,35 +562,63 @@ module im2c_tb;
       fail($sformatf("cycle %0d: scan_out has X or Z", cycle));
   endtask
 
-  always @(posedge clk)
-    clk_rise_ns = $realtime;
-
-  // Core reset pulse inside a write. The port takes the request at the first reg_clk
-  // edge after reg_req rises and holds it for at least three more edges. Drop rst_n
-  // just after one of those four edges, and raise it again before the next clk edge,
-  // picking the edge whose next clk edge is 2.0 to 4.6 ns away. The core's
-  // synchronizers then leave reset while the port still presents the request.
+  // Core reset pulse inside a write. Drop rst_n 16 ns after the first reg_clk edge
+  // that samples the request and release it 1 ns before the next edge. The core
+  // may hold the request by then but cannot have finished the write.
   always @(posedge reg_clk) begin
-    real next_rise;
-    real start_ns;
-    if (pulse_edges >= 0 && reg_req) begin
-      start_ns = $realtime;
-      next_rise = clk_rise_ns + period_ns;
-      while (next_rise <= start_ns)
-        next_rise = next_rise + period_ns;
-      if (next_rise - start_ns >= 2.0 && next_rise - start_ns <= 4.6) begin
-        pulse_edges = -1;
-        pulses_given++;
-        $display("cycle %0d: core reset pulse of %0.3f ns in a register write", edge_count,
-                 next_rise - start_ns - 1.1);
-        #0.5 rst_n = 1'b0;
-        #(next_rise - start_ns - 1.1) rst_n = 1'b1;
-      end else if (pulse_edges == 3) begin
-        pulse_edges = -1;
-        fail("no reg_clk edge in the write left room for a core reset pulse");
-      end else begin
-        pulse_edges++;
-      end
+    if (pulse_armed && reg_req) begin
+      pulse_armed = 1'b0;
+      $display("cycle %0d: core reset pulse of 3.000 ns in a register write", edge_count);
+      #16.0 rst_n = 1'b0;
+      #3.0 rst_n = 1'b1;
+      pulse_given = 1'b1;
+      pulse_watch = 1'b1;
+      core_edges = 0;
+      port_edges = 0;
+      ready_edge = 0;
+      write_edges = 0;
+      done_edge = 0;
+    end
+  end
+
+  // Acknowledge edge of the cut write. The core is released at the third clk edge
+  // after rst_n rises, leaves CORE_SETTLE at the sixth and registers core_ready at
+  // the seventh. The port samples core_ready from the third reg_clk edge, raises the
+  // request again two edges after it sees it high, and acknowledges at the third
+  // reg_clk edge after the core finishes the write (four clk edges after the request).
+  // With the release 1 ns before a reg_clk edge, the seventh clk edge always falls
+  // between the third and fourth reg_clk edges, so the settle cycles decide the edge.
+  always @(posedge clk) begin
+    if (pulse_watch) begin
+      if (core_edges < 7)
+        core_edges++;
+      if (ready_edge != 0 && port_edges >= ready_edge + 2 && write_edges < 4)
+        write_edges++;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (pulse_watch) begin
+      port_edges++;
+      if (ready_edge == 0 && port_edges >= 3 && core_edges == 7)
+        ready_edge = port_edges;
+      if (done_edge == 0 && write_edges == 4)
+        done_edge = port_edges;
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (pulse_watch && reg_ack === 1'b1) begin
+      pulse_watch = 1'b0;
+      if (done_edge == 0)
+        port_fail($sformatf("write cut by the core reset acknowledged at reg_clk edge %0d after the release, before the core could finish it",
+                            port_edges));
+      else if (port_edges != done_edge + 2)
+        port_fail($sformatf("write cut by the core reset acknowledged at reg_clk edge %0d after the release, expected %0d",
+                            port_edges, done_edge + 2));
+      else
+        $display("cycle %0d: write cut by the core reset acknowledged at reg_clk edge %0d after the release",
+                 edge_count, port_edges);
     end
   end
 
@@ -765,11 +798,13 @@ module im2c_tb;
         transfer(1'b1, access.addr, access.data, rdata, ok);
       end
       EV_WRP: begin
-        pulse_edges = 0;
+        pulse_given = 1'b0;
+        pulse_armed = 1'b1;
         transfer(1'b1, access.addr, access.data, rdata, ok);
-        if (pulse_edges >= 0)
+        pulse_armed = 1'b0;
+        pulse_watch = 1'b0;
+        if (!pulse_given)
           port_fail($sformatf("no core reset pulse given in the write of %h", access.addr));
-        pulse_edges = -1;
       end
       EV_RD: begin
         transfer(1'b0, access.addr, '0, rdata, ok);
