@@ -25,6 +25,13 @@ set dbu   [$block getDbUnitsPerMicron]
 set max_fanout 8
 
 source [file join [file dirname [info script]] wire_rc.tcl]
+
+# Scale the clock wires' resistance for the tree's estimates. On run 30 the extracted clock nets
+# carried 1.4 ohm/um on the trunk and 2.6 ohm/um on the branches, vias included, against the
+# 0.52 ohm/um of Metal4, while their capacitance came within 10% of the estimate. The west end's
+# sinks, at the far end of the longest trunk, came 0.3 to 0.4 ns later than estimated.
+set_wire_rc -clock -resistance [expr {5.15e-04 * $::env(CTS_CLOCK_RES_SCALE)}] \
+  -capacitance [expr {9.18e-05 * $::env(WIRE_CAP_SCALE)}]
 set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_SIGNAL_LAYER) \
   -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_SIGNAL_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
