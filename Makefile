@@ -288,6 +288,9 @@ ANTENNA_MARGIN  := 30
 # Finishing, with the flow's OpenRCX rules, since the kit ships none
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES  := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# Capacitance of the slow and fast corners over the rules' nominal one, as the sign-off times them
+RC_SLOW_SCALE := 1.12
+RC_FAST_SCALE := 0.88
 
 CTS_SETTINGS    := MACROS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
                    CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE TRUNK_SPAN HOLD_MARGIN SETUP_PASSES MIN_ROUTE_LAYER \
@@ -300,7 +303,7 @@ ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_
 ANTENNA_SETTINGS := MACROS ROUTE_THREADS ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN
 ECO_SETTINGS    := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ROUTE_END_ITER \
                    GRT_ALLOW_CONGESTION SETUP_PASSES HOLD_MARGIN ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN \
-                   RCX_RULES
+                   RCX_RULES RC_SLOW_SCALE RC_FAST_SCALE
 FINISH_SETTINGS := MACROS FILL_CELLS RCX_RULES ECO
 GDS_SETTINGS    := MACROS
 BACKEND_SETTINGS := $(sort $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ANTENNA_SETTINGS) $(ECO_SETTINGS) \
@@ -350,7 +353,7 @@ $(STAMPS)/route: FORCE | $(ANTENNA_DB)
 	$(call stamp,flow/route.tcl $(ANTENNA_DB),$(ROUTE_SETTINGS))
 
 $(STAMPS)/eco: FORCE | $(ROUTE_DB)
-	$(call stamp,flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/names.tcl flow/regions.tcl \
+	$(call stamp,flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/corner_rc.tcl flow/names.tcl flow/regions.tcl \
 	  flow/repair_holds.tcl $(SDC) \
 	  $(ROUTE_DB) $(REPORTS)/route_drc.rpt $(RCX_RULES),$(ECO_SETTINGS))
 

@@ -35,12 +35,11 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0.0 -clock clk [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-# Time on the extracted parasitics. Nets that repair changes are estimated from placement
-# until the layout is extracted again.
+# Time on the extracted parasitics of each corner. Nets that repair changes are estimated from
+# placement until the layout is extracted again.
+source [file join [file dirname [info script]] corner_rc.tcl]
 proc read_parasitics {spef} {
-  foreach scene {slow fast} {
-    read_spef -corner $scene $spef
-  }
+  read_corner_spefs $spef
 }
 
 # Count the nets that drive more loads than the kit's fanout limit of 8. STA's own count
@@ -287,6 +286,7 @@ file delete $spef
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
+write_corner_spefs $spef
 read_parasitics $spef
 set after [measure $violations $antennas]
 report_figures "after repair" $after

@@ -17,4 +17,6 @@ write_spef $::env(OUTPUT_SPEF)
 if {![file exists $::env(OUTPUT_SPEF)]} {
   error "extraction wrote no parasitics for $::env(INPUT_DB)"
 }
+source [file join [file dirname [info script]] corner_rc.tcl]
+write_corner_spefs $::env(OUTPUT_SPEF)
 puts "Extracted $::env(INPUT_DB) into $::env(OUTPUT_SPEF): [expr {[clock seconds] - $start}] s"
