@@ -1,0 +1,105 @@
+Run 30: wider middle channel, BIST stage at every path, repair margins
+=======================================================================
+
+Run 30 was built from an empty build folder in a fresh clone at commit
+c0962de by ``make THREADS=8 SIGNOFF_JOBS=6 signoff`` (8 threads in every
+stage). It answers the four causes that run 29 left open: the congested
+middle channel with its Metal4 shorts at the SRAM edges, the half-cycle
+BIST paths, the electrical misses on the extracted wires, and the clock
+slew at one register of a transmit path's gated tree.
+
+Changes from run 29
+-------------------
+
+==============================================  ==============================================
+change                                          reason
+==============================================  ==============================================
+every receive path and the correlator take      the wrappers launch the BIST broadcast on the
+the BIST broadcast's second stage beside their  falling edge, and from ``u_bist`` it crossed
+macros (``rtl/rx_path.sv``,                     the die in half a cycle: setup -0.625 ns at
+``rtl/correlator.sv``); ``u_bist`` keeps only   58 endpoints in run 29 (design review C11)
+the first stage
+middle channel 160 um wide (``MIDDLE_CHANNEL``, all 211 congested global-route cells of run 29
+was 100); the west column and the east end give were in the channel and at its mouth, and the
+30 um each                                      router led four nets over the SRAM edges
+                                                beside it onto their Metal4 supply pins
+repair at global route keeps 25% of slew and    the extracted wires of the longest nets
+capacitance in hand (``GRT_REPAIR_MARGIN``)     carried a third more than the global routes:
+                                                53 slew and 41 capacitance pins in run 29
+antenna repair at global route keeps 30% of     with 10%, detailed routing's layer changes
+the ratio in hand (``ANTENNA_MARGIN``, was 10)  left 25 nets over the rule
+a register on a branch net of the tree, beside  ``g_tx[0].u_tx.u_hb.pair[5]_reg`` hung on a
+buffers of the next level, gets a leaf buffer   level-3 net, 700 um from its driver: 179 ps of
+of its own (``flow/cts.tcl``)                   clock slew at the typical corner (limit 150)
+==============================================  ==============================================
+
+Results
+-------
+
+=================================================  ==================  ==================
+figure                                             run 29              run 30
+=================================================  ==================  ==================
+cells in synthesis                                 66,838              66,823
+nets across rows A and B (limit 160)               104                 98
+clock insertion / skew, flow estimate              2.596 / 0.436 ns    2.580 / 0.306 ns
+registers given a leaf buffer                      none                9
+global route, congested cells before repair        170                 0 (84 s)
+setup / hold slow / hold fast at global route,     -0.578 / +0.086 /   -0.519 / +0.138 /
+after repair                                       +0.044 ns           +0.050 ns
+slew / capacitance pins after repair at global     not counted         0 / 0
+route
+global route with repair, time                     31 min              15 min
+antenna violations at global route, repaired       69 to 0             147 to 0
+detailed-router violations                         28                  3
+antenna violations after detailed routing          25                  7
+OpenRCX setup / hold slow / hold fast              -0.471 / +0.152 /   -0.419 / +0.175 /
+                                                   +0.003 ns           -0.048 ns
+design area, macros included                       2,005,816 um2       2,009,916 um2
+=================================================  ==================  ==================
+
+Global routing ended without overflow on every layer, so the run wrote no
+congestion report and ``make congestion-map`` had nothing to draw. The
+Metal4 usage fell from 14.8% to 13.7%, and the router's first pass took a
+minute and a half instead of eleven.
+
+The router's three violations are shorts with VSS: ``net21686`` on
+Metal4 and Via4 at x 608.6 um, y 217.6 um, beside the correlator's
+accumulator SRAM in row C, and ``net19000`` on Metal3 at x 950.9 um,
+y 756.0 um in the T band. They also make the one LVS short.
+
+Sign-off of the routed run
+--------------------------
+
+``make signoff`` ran the sign-off command (``-j 6``) side by side with the
+gate-level BIST and the own checks. The command ended SIGNOFF FAIL with 23
+checks passed: the pending rows were still run 29's, so the clocks row had
+nothing left under it (the clock slew now passes), and the record check
+found 12,156 excepted endpoints against 12,066 recorded. Open items:
+
+====================================  =================  =================
+check                                 run 29             run 30
+====================================  =================  =================
+setup, slow                           -0.625 ns, BIST    -0.744 ns
+                                      half-cycle paths   (``g_rx[0].u_rx.u_lms.coef_rd_data[8]_reg``
+                                                         to ``u_reg.unit_word[8]_reg``), 47 endpoints
+recovery, slow                        +0.352 ns          -0.592 ns, ``g_tx[0].u_tx.u_reset_stage`` to
+                                                         ``g_tx[0].u_tx.u_mem_hb2`` wrapper registers,
+                                                         27 endpoints
+hold, fast                            +0.069 ns          +0.0003 ns
+slew / capacitance pins, slow         53 / 41            0 / 9 (``u_txreg.rd_word[0]_reg/Q``
+                                                         341.3 fF)
+router violations (sign-off count)    32, 7 shorts       4, 2 shorts
+antenna nets                          25                 7
+DRC (main rules)                      clean              clean
+LVS                                   1 short            1 short (VSS with ``net19000`` and
+                                                         ``net21686``)
+clock slew, typical                   178.9 ps           passes
+====================================  =================  =================
+
+The BIST half-cycle paths are gone from the worst list. The setup miss that
+replaces them is a register read from the first receive path's LMS into the
+register bank, and the recovery miss is the first transmit path's reset
+into its second half-band SRAM's wrapper registers, which the wrapper
+clocks on the falling edge. The flow's own extraction read both 0.3 ns
+better than the sign-off, whose corners scale the nominal extraction's
+capacitance by 1.12 (slow) and 0.88 (fast).
