@@ -231,12 +231,12 @@ that exercises them yet.
      - medium
      - Both are timed. The first is harmless if missed, because those
        registers still load their reset values at the next falling edge.
-     - sign-off recovery and removal: run 29 meets recovery at every
-       corner, worst +0.352 ns at the slow corner from
-       ``g_tx[0].u_tx.u_reset_stage.stage_reg`` to the falling-edge
-       register ``g_tx[0].u_tx.u_mem_hb1.bist_addr_q[5]_reg``, after the
-       unit stages' reset trees were strengthened (run 28 missed by
-       0.408 ns at ``u_reg.txreq_valid_reg``)
+     - sign-off recovery and removal: run 29 met recovery at every
+       corner (worst +0.352 ns at the slow corner), after the unit
+       stages' reset trees were strengthened. Run 30 misses it by 0.592 ns
+       at the slow corner from ``g_tx[0].u_tx.u_reset_stage.stage_reg``
+       to the falling-edge registers of ``g_tx[0].u_tx.u_mem_hb2``
+       (27 endpoints), so this finding is open again
    * - C5
      - A write and a read of one leakage tap meet in the new request
        pipeline.

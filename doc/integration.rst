@@ -113,7 +113,8 @@ Power
 ``VDD`` and ``VSS`` enter at five taps each on TopMetal2, at
 ``x = (2i + 1) W / 10`` along the long axis. Connect the top's grid to all
 ten. The block's static drop is held to 2% per rail at 1.25 times its
-power-virus power, measured from those taps. Your own grid's drop to the
+power-virus power, measured from those taps. On run 30 it is 0.599% on
+``VDD`` and 0.603% on ``VSS`` at 196.8 mW. Your own grid's drop to the
 taps adds to it, so leave the block's share out of the top's budget.
 
 Clocks and resets

@@ -99,7 +99,7 @@ design area, macros included                     1,995,773 um2       2,005,816 u
 ===============================================  ==================  ==================
 
 The congested cells before repair are all in the middle channel and at its
-mouth (``runs/im2c_congestion.png`` after repair; the first attempt's map,
+mouth (``runs/im2c_congestion_run29.png`` after repair; the first attempt's map,
 with its lines over the macros, is ``runs/im2c_congestion_run29a.png`` and
 run 28's is ``runs/im2c_congestion_run28.png``). The 20% density at the
 channel's mouth did not clear the channel: after repair it holds 211

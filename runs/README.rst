@@ -51,6 +51,7 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 29a    66,838    global route, stopped       -4.500     -333.794   -0.301    410        n/a    not recorded
 29b    66,838    clock tree, stopped         -4.389     -48.308    +0.050    n/a        n/a    not recorded
 29     66,838    routed, GDS, sign-off       -0.471     -2.131     +0.003    211        28     2,005,816
+30     66,823    routed, GDS, sign-off       -0.419     -9.797     -0.048    0          3      2,009,916
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -74,7 +75,8 @@ stages, antenna repair is a stage of its own, and overflow is counted after
 the repair at global route. Run 29 is the first build from an empty build
 folder in a fresh clone. Runs 29a and 29b were its first two attempts:
 29a's overflow is counted before repair, and 29b was stopped after the
-tree (``29_passages.rst``). Area is the design area, macros
+tree (``29_passages.rst``). Run 30, also a fresh build, is the first with
+no overflow at global routing. Area is the design area, macros
 included (730,262 um2 of it), where it was recorded.
 
 Records
@@ -92,21 +94,23 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``21_place_band_spread.rst`` (runs 21 to 25), ``26_passages_repair.rst``,
 ``26_clock_leaves.rst`` (run 26b), ``27_crossings.rst``, ``27_eco.rst``
 (the ECO stage tried on run 27), ``28_wire_estimates.rst`` and
-``29_passages.rst`` (runs 29a, 29b and 29, with the ECO stage on run 29).
+``29_passages.rst`` (runs 29a, 29b and 29, with the ECO stage on run 29)
+and ``30_channel.rst`` (run 30, its ECO stage and the clock estimate tried
+on its placement).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
 surviving mutants of the sign-off's mutation check are described in
 ``mutants.rst``. Finishing, the GDS and the sign-off decks on run 17's
 unrouted clock-tree database are in ``finish_gds_unrouted.rst``. The memory
-BIST on run 26's routed netlist, without delays and with the routed delays of
-both corners, is in ``gls_bist.rst``, and the testbench at 10 and 12 taps in
+BIST on the routed netlists of runs 26, 29 and 30, without delays and with
+the routed delays of both corners, is in ``gls_bist.rst``, and the testbench at 10 and 12 taps in
 ``taps_10_12.rst``.
 
 Placement picture
 -----------------
 
-``im2c_placed.png`` shows the placement density of the last run (run 29),
+``im2c_placed.png`` shows the placement density of the last run (run 30),
 with the power grid hidden. Rows A and B are the upper macro row, row C the
 lower. ``im2c_routed.png`` shows its routed layout without supplies and fill
 cells (``make picture``).

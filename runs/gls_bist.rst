@@ -1,6 +1,20 @@
 Memory BIST on the routed netlist
 =================================
 
+Run 30
+------
+
+Inside ``make signoff`` of run 30, ``make check-gls`` and ``make
+check-gls-bad`` ran side by side on the routed netlist (``6_final.v``
+written at 17:18 on 2026-12-21 by the flow of commit c0962de, MD5
+3a502f4bda9f), with the scripts of that commit. Both passed:
+``check-gls`` 6 of 6 steps in 4,585 s and ``check-gls-bad`` 3 of 3 in
+4,455 s, longer than in run 29 because four flow runs shared the machine.
+Every group passes without delays and with the routed delays of the slow
+and fast corners at the 7.299 ns clock, and every signature matches the
+model. With one cell of macro 5 held stuck, group 2 alone fails
+(``MISR[5]`` 0x346B7C5D against 0x0514F28B, its ``FAIL`` flag set).
+
 Run 29
 ------
 

@@ -1,6 +1,28 @@
 Static IR drop at 1.25 times the power-virus power
 ==================================================
 
+Run 30, the fresh build
+-----------------------
+
+.. image:: ir_map.png
+
+On run 30 the own check ran inside ``make signoff`` at commit c0962de
+(``make check-ir``, power timed on the routed database with its
+``6_final.spef``). It passes both rails, and the sign-off's ``ir`` check
+passed on the same layout:
+
+====  ==========  ==================  ==================================================
+rail  power set   worst drop          worst terminal
+====  ==========  ==================  ==================================================
+VDD   196.84 mW   7.18 mV, 0.599%     ``clkbuf_3_1_0_g_tx[0].u_tx.gclk_back/VDD`` at (716.9, 729.0) um
+VSS   196.84 mW   7.24 mV, 0.603%     ``FILLER_188_1574/VSS`` at (777.6, 733.3) um
+====  ==========  ==================  ==================================================
+
+The grid is the one of run 28, and ``runs/ir_map.png`` is now run 30's map.
+Both worst points lie in the T band over A0, where the first transmit
+path's gated tree and half-band logic sit. The maps were not compared point
+by point with run 29's.
+
 Run 29, the fresh build
 -----------------------
 
@@ -19,7 +41,7 @@ VDD   196.21 mW   7.70 mV, 0.642%     ``FILLER_159_983/VDD`` at (492.2, 623.7) u
 VSS   196.21 mW   7.68 mV, 0.640%     ``FILLER_192_1545/VSS`` at (762.0, 748.4) um
 ====  ==========  ==================  ==================================================
 
-The grid is the one of run 28, and ``runs/ir_map.png`` is now run 29's map.
+The grid is the one of run 28. Run 29's map was replaced by run 30's.
 The worst VDD point lies at the west end of row A's halo, beside the west
 column, and the worst VSS point in the T band over A0. The VSS figure fell
 from 0.674% to 0.640% with the power 1.14 mW higher; the two worst points

@@ -1,6 +1,27 @@
 Power virus and memory BIST power
 =================================
 
+Run 30
+------
+
+Inside ``make signoff`` of run 30 (commit c0962de), ``make check-power``
+passed all 7 checks on the routed database (netlist of 66,823 cells) with
+its extracted ``6_final.spef`` in 614 s. The power virus draws 154.96 mW by
+the timer at the typical corner (157.47 mW with the SRAMs counted toggle by
+toggle):
+
+====================  ====================  ==========
+window                power (counted)       against it
+====================  ====================  ==========
+``power_virus_rx17``  151.71 mW (154.03*)   -2.1%
+``power_virus_flat``  144.63 mW (147.14*)   -6.7%
+BIST group 0          136.71 mW (139.97*)   -11.8%
+BIST group 1          136.74 mW (140.00*)   -11.8%
+BIST group 2          139.30 mW (141.80*)   -10.1%
+BIST group 3          140.20 mW (142.70*)   -9.5%
+BIST group 4          142.54 mW (144.58*)   -8.0%
+====================  ====================  ==========
+
 Run 29
 ------
 

@@ -13,113 +13,89 @@ implemented flat in IHP SG13G2 at 137 MHz.
 
 ![routed design](runs/im2c_routed.png)
 
-The picture is the routed layout of run 29 without the supply grid and fill
+The picture is the routed layout of run 30 without the supply grid and fill
 (`make picture`): the T band with both transmit paths at the top, macro
-rows A and B under it with the middle channel between A1/B1 and A2/B2, the
-M band, row C and the R band. The placement density of the same run is in
-`runs/im2c_placed.png`, and its congested global-route cells are drawn in
-`runs/im2c_congestion.png` (`make congestion-map`).
+rows A and B under it with the 160 um middle channel between A1/B1 and
+A2/B2, the M band, row C and the R band. The placement density of the same
+run is in `runs/im2c_placed.png`. Run 30's global route had no congested
+cell, so it has no congestion map; run 29's, with its 211 cells in the
+100 um channel, is `runs/im2c_congestion_run29.png`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made: the
-release run of the sign-off ended FAIL on the open items below. Run 29 is
-the current layout (runs/29_passages.rst). It is the first one built from an
-empty build folder in a fresh clone by `make THREADS=8 SIGNOFF_JOBS=6
-signoff`: synthesis to detailed placement at commit 45584b2, the clock tree
-to the GDS at commit 31c1722 (whose changes were read by no earlier stage),
-and finishing, after the ECO stage was taken out of the chain, at commit
-7fe3a50. The commits after it change only the Makefile's check targets,
-`signoff/pending`, `runs/` and documents. Every miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**, and release 1.0 has not been made. Run 30
+is the current layout (runs/30_channel.rst). It was built from an empty
+build folder in a fresh clone at commit c0962de by `make THREADS=8
+SIGNOFF_JOBS=6 signoff`, from synthesis to the GDS, the views, the
+gate-level BIST and the own checks. The commits after it change the
+testbench (mutant 100), the ECO stage, the tree's clock wire estimate
+(off by default), `signoff/pending`, `runs/` and documents; none of them
+changes what the flow builds at its defaults up to detailed routing. Every
+miss stands in `signoff/pending` with its figure.
 
-What is closed since run 28:
+What is closed since run 29:
 
-- DRC (main rules) is clean. The west pins are now 0.8 um deep and 0.2 um
-  tall at 0.84 um; sized the other way round, they had left 10 Metal3
-  spacing violations and 9 M3.b markers between them.
-- Recovery is met at every corner (+0.352 ns slow), after every unit's
-  reset tree was strengthened like the core's (run 28: -0.408 ns).
-- The nets that crossed rows A and B over the macros after the tree are
-  gone but for the clock nets: passage buffers join no group, and buffers
-  that repair puts in front of a passage join the T band (36 such nets in
-  the first attempt, 14 in run 29, most of them clock nets).
-- The test mode's net is repaired (its case analysis had kept
-  `repair_design` off it), and a fixed cell whose size is put back has its
-  net repaired around it.
-- `make signoff` builds and checks everything from committed files in a
-  fresh clone, the views included, with the sign-off command, the
-  gate-level BIST and the own checks side by side.
+- Global routing has no overflow: the middle channel is 160 um wide
+  (0 congested cells, against 211 in run 29), and the router's Metal4
+  shorts at the SRAM edges beside the channel are gone.
+- The BIST half-cycle paths meet timing: every receive path and the
+  correlator take the broadcast's second stage beside their macros.
+- Clock slew passes at every corner. The nine registers that hung on branch
+  nets of the tree have leaf buffers of their own.
+- Slew passes everywhere, and capacitance misses fell from 41 to 9 pins,
+  with 25% margin kept in repair at global route.
+- Antenna violations after detailed routing fell from 25 to 7.
+- The tree's double-width rule stays on all 54 trunk nets.
+- Mutant 100 is caught again (30 of 30 and 20 of 20), by an exact check of
+  the acknowledge edge after a short core reset (runs/mutants.rst).
 
 What is open:
 
-- Routing: 211 congested global-route cells after repair, all in the middle
-  channel and at its mouth, and 32 router violations, nearly all Metal4
-  shorts of four nets that the router led over the SRAMs' edges beside the
-  channel to their supply pins. These shorts also make the one LVS short.
-- 25 antenna violations after detailed routing.
-- Setup -0.625 ns at the slow corner in `func` and `mbist` (58 endpoints):
-  BIST address and control bits into SRAM wrappers that capture on the
-  inverted clock, half a cycle after launch.
-- Electrical: 53 slew and 41 capacitance pins at the slow corner.
-- Clock slew 178.9 ps at the typical corner at 2 clock pins (limit 150 ps).
-- The own clock rule on the routed parasitics: skew 1.07 ns, insertion
-  3.07 ns over all `clk` sinks.
-- The ECO stage is out of the default chain (`ECO=1` puts it back): on run
-  29 its routes raised the router violations from 28 to 57, which its check
-  rejects.
+- Routing: 4 router violations, 2 shorts with VSS (`net21686` beside the
+  correlator's SRAM, `net19000` in the T band). They also make the one LVS
+  short.
+- 7 antenna violations after detailed routing.
+- Setup -0.744 ns at the slow corner (47 endpoints, a register read from
+  `g_rx[0]`'s LMS into the register bank) and recovery -0.592 ns (27
+  endpoints, `g_tx[0]`'s reset into the falling-edge registers of its second
+  half-band SRAM's wrapper).
+- Electrical: 9 capacitance pins at the slow corner, worst
+  `u_txreg.rd_word[0]_reg/Q` at 341.3 fF against 300 fF.
+- The own clock rule on the routed parasitics: skew 1.03 ns against 0.6 ns
+  (insertion 2.98 ns, within 3.0 ns). The sinks at the west end come 0.3 to
+  0.4 ns later than the tree's estimate.
+- The ECO stage on the sign-off's corner parasitics repaired setup from
+  -0.827 to -0.222 ns on its estimates, but its routes raised the router
+  violations, which its check rejects (runs/30_channel.rst).
 
-The figures below come from run 29 unless their source names another run.
+The figures below come from run 30 unless their source names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained receive spacing | 16 cycles at most | 16 cycles | bench run `power_virus`, sign-off `bench` of run 29 |
-| receive latency | 4 cycles at most | 2 cycles | bench run `power_virus`, sign-off `bench` of run 29 |
+| sustained receive spacing | 16 cycles at most | 16 cycles | bench run `power_virus`, sign-off `bench` of run 30 |
+| receive latency | 4 cycles at most | 2 cycles | bench run `power_virus`, sign-off `bench` of run 30 |
 | receive spacing and latency at 10 and 12 taps | 16 and 4 cycles at most | 16 and 2 cycles (RTL) | `make check-taps`, runs/taps_10_12.rst |
-| cells | 64,000 planned, 1.5 times that in synthesis | 66,838 in the flow's synthesis (66,825 in the sign-off's), size check passes | sign-off run of run 29 |
-| starting utilization | 53% of the frozen netlist | outline frozen at 53.0%; the current netlist starts at 53.57% of it | `make check-floorplan`, run 29 |
-| outline | 5:1, frozen | 4271.40 x 854.28 um, die area goal passes | sign-off run of run 29 |
-| nets across rows A and B | 160 at most | 104 on the detailed placement | run 29, `make check-crossings` |
-| global routing | no overflow | 211 congested cells after 10 passes and repair, in the middle channel: **not met** | run 29, `runs/im2c_congestion.png` |
-| detailed routing | no violations | 28 after five passes (32 in the sign-off's count, 7 shorts), 25 antenna violations: **not met** | run 29 |
-| setup and hold, routed | met at slow and fast | setup -0.625 ns slow in `func` and `mbist` (58 endpoints, BIST half-cycle paths); recovery +0.352 ns; hold met at every corner (+0.069 ns worst, fast). OpenRCX in the flow: -0.471 / +0.152 / +0.003 ns: **not met** | sign-off run of run 29 |
-| clock skew / insertion, clk, routed parasitics | 0.6 ns / 3.0 ns | 1.07 ns / 3.07 ns over all sinks: **not met** | run 29, `make check-clock` |
-| clock slew | 150 ps | 178.9 ps at 2 of 9,150 pins, typical corner: **not met**; port-register skew 0.342 ns (limit 0.5) | sign-off run of run 29 |
-| hold buffers | under 10% of cell area | 0.80% (628 cells) | run 29, `make check-clock` |
-| scan | 8 chains, no clock crossed, balanced by length | 8 chains pass the shift | run 29, `make check-scan` |
-| static IR drop at 1.25 x power-virus power | 2% per rail | VDD 0.642%, VSS 0.640% (196.21 mW); sign-off `ir` passes | run 29, `make check-ir`, runs/ir_drop.rst |
-| power virus | highest candidate | 156.96 mW at the typical corner (154.46 mW by the timer), above 153.52 and 146.96 mW (routed, extracted wires) | run 29, `make check-power`, runs/power_virus.rst |
-| BIST group power | below the power virus | every group 7.9% or more below (routed, extracted wires) | run 29, `make check-power`, runs/power_virus.rst |
-| memory BIST on the routed netlist | every group passes, signatures as the model | all five groups pass without delays and with the routed delays of the slow and fast corners at 137 MHz, every signature as the model; a stuck cell of macro 5 fails group 2 alone | run 29, `make check-gls`, `make check-gls-bad`, runs/gls_bist.rst |
-| hand-off views | built and checked | every view of doc/views.rst built; the abstract, timing models and written SDC checks pass; the SPEF is one extraction copied for each corner, since the kit ships one set of extraction rules | run 29, `make views`, `make check-views` |
-| DRC, LVS | clean | DRC (main rules) clean. LVS: one short of VDD and VSS with `stage_addr[6]` from the router's Metal4 shorts: **not met** | sign-off run of run 29 |
+| cells | 64,000 planned, 1.5 times that in synthesis | 66,823 in the flow's synthesis (66,810 in the sign-off's), size check passes | sign-off run of run 30 |
+| starting utilization | 53% of the frozen netlist | outline frozen at 53.0%; the current netlist starts at 53.69% of it | `make check-floorplan`, run 30 |
+| outline | 5:1, frozen | 4271.40 x 854.28 um, die area goal passes | sign-off run of run 30 |
+| nets across rows A and B | 160 at most | 98 on the detailed placement | run 30, `make check-crossings` |
+| global routing | no overflow | 0 congested cells after 10 passes and after repair | run 30 |
+| detailed routing | no violations | 3 after five passes (4 in the sign-off's count, 2 shorts), 7 antenna violations: **not met** | run 30 |
+| setup and hold, routed | met at slow and fast | setup -0.744 ns slow (47 endpoints); recovery -0.592 ns (27 endpoints); hold met at every corner (+0.0003 ns worst, fast). OpenRCX in the flow: -0.419 / +0.175 / -0.048 ns: **not met** | sign-off run of run 30 |
+| clock skew / insertion, clk, routed parasitics | 0.6 ns / 3.0 ns | 1.03 ns / 2.98 ns over all sinks: skew **not met** | run 30, `make check-clock` |
+| clock slew | 150 ps | passes at every corner; port-register skew passes | sign-off run of run 30 |
+| hold buffers | under 10% of cell area | 0.70% (551 cells) | run 30, `make check-clock` |
+| scan | 8 chains, no clock crossed, balanced by length | 8 chains pass the shift | run 30, `make check-scan` |
+| static IR drop at 1.25 x power-virus power | 2% per rail | VDD 0.599%, VSS 0.603% (196.84 mW); sign-off `ir` passes | run 30, `make check-ir`, runs/ir_drop.rst |
+| power virus | highest candidate | 154.96 mW by the timer (157.47 mW with the SRAMs' own figures), above 151.71 and 144.63 mW (routed, extracted wires) | run 30, `make check-power` |
+| BIST group power | below the power virus | every group 8.0% or more below (routed, extracted wires) | run 30, `make check-power` |
+| memory BIST on the routed netlist | every group passes, signatures as the model | all five groups pass without delays and with the routed delays of the slow and fast corners at 137 MHz, every signature as the model; a stuck cell of macro 5 fails group 2 alone | run 30, `make check-gls`, `make check-gls-bad`, runs/gls_bist.rst |
+| hand-off views | built and checked | every view of doc/views.rst built; the abstract, timing models and written SDC checks pass; the SPEF is one extraction copied for each corner, since the kit ships one set of extraction rules | run 30, `make views`, `make check-views` |
+| DRC, LVS | clean | DRC (main rules) clean. LVS: one short of VSS with `net19000` and `net21686` from the router's two shorts: **not met** | sign-off run of run 30 |
 
-### Sign-off runs of run 29
+### Sign-off runs of run 30
 
-`make THREADS=8 SIGNOFF_JOBS=6 signoff` ran in the fresh clone from 13:52
-to 14:55 on 2026-12-21 (63 minutes, finishing and the GDS included) at
-commit 7fe3a50. Its sign-off command (`-j 6`) ended SIGNOFF FAIL: the drc
-row of `signoff/pending` was stale (DRC passed), the clock slew was new and
-had no row, and the record check found run 28's figures. Its own checks
-passed except `check-clock` (the routed skew and insertion above) and
-`check-power`, which failed the two candidate windows that a fresh clone
-does not have; with the target fixed (commit da895fe), `make check-power`
-passed 7 of 7 on the same build. The gate-level BIST passed 6 of 6 steps
-and its stuck-cell run 3 of 3, side by side in about an hour.
-
-With the pending rows brought to run 29 (commit 8fbcf21), two full runs of
-the command went side by side on the same build, each at `-j 5`, from 14:34
-to 15:20:
-
-| run | verdict | checks |
-|---|---|---|
-| `signoff run signoff/im2c.toml --record` | **SIGNOFF OPEN** | 23 passed; open: routing, antenna, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record (the figures went to `runs/signoff.csv`) |
-| `signoff run signoff/im2c.toml --release --out build/signoff-work/release` | **SIGNOFF FAIL** | 23 passed; failed: routing, antenna, lvs, slack, clocks, electrical and record. The release bars fail every open item, and its record check read run 28's figures, since it started before the record run wrote run 29's |
-
-The checks that passed are lock, design, size, bench, coverage, mutants,
-placement, structure, grid, equiv, crossings, macros, parasitics, corners,
-exceptions, constrained, sdc, power, ir, rtl, gatesim, drc and goals.
-Release 1.0 is therefore not made.
+SIGNOFF_RUNS_PLACEHOLDER
 
 The cell count is about twice the 32,000-cell estimate, mostly because
 flops and multipliers in this kit are larger than the estimate assumed.
@@ -140,10 +116,10 @@ sign-off and is not part of this repository.
 | `make check-taps` | `power_virus`, `cancel` and `registers` with `TAPS` at 10 and 12, about a minute (runs/taps_10_12.rst). `make check-taps-bad` must fail it on a 15-cycle spacing limit |
 | `make check-gls FINAL=folder` | memory BIST on the routed netlist in a flow folder, without delays and with the routed delays of the slow and fast corners, about an hour with the three Icarus steps side by side (runs/gls_bist.rst). `make check-gls-bad` holds one SRAM cell stuck and must fail group 2 alone |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
-| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the routed database, or the ECO stage's with `ECO=1`. A fresh build to the GDS took about two hours at `THREADS=8` without the ECO stage (run 29) |
+| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the routed database, or the ECO stage's with `ECO=1`. A fresh build to the GDS took about 85 minutes at `THREADS=8` without the ECO stage (run 30) |
 | `make check-eco-bad` | the ECO stage's before-and-after check on worse figures, which must fail it |
 | `make check-crossings` | nets across macro rows A and B on the detailed placement, limit 160. `make check-crossings-bad` must fail at a limit of 20 |
-| `make congestion-map` | the congested global-route cells over the macros, `runs/im2c_congestion.png` |
+| `make congestion-map` | the congested global-route cells over the macros, `runs/im2c_congestion.png`; it fails when global routing left no congestion report |
 | `make check-stacks` | every Metal1 rail meets a stack to TopMetal1 at least every 140 um. `make check-stacks-bad` must fail at 60 um |
 | `make check-clock` | skew, insertion and hold-buffer area on the routed database with its extracted parasitics. `make check-clock-bad` must fail at a skew limit of 0.1 ns |
 | `make views`, `make check-views` | the hand-off views of doc/views.rst and their checks, each with a `-bad` target |
