@@ -103,3 +103,62 @@ into its second half-band SRAM's wrapper registers, which the wrapper
 clocks on the falling edge. The flow's own extraction read both 0.3 ns
 better than the sign-off, whose corners scale the nominal extraction's
 capacitance by 1.12 (slow) and 0.88 (fast).
+
+With the pending rows brought to run 30 (commit 1e582c1), ``signoff run
+signoff/im2c.toml --record -j 6`` on the same build ended **SIGNOFF OPEN**
+with 24 checks passed and routing, antenna, lvs, slack and electrical open
+(18:33 to 19:15 on 2026-12-21).
+
+The ECO stage on run 30
+-----------------------
+
+The ECO stage now times the routed database on the sign-off's corner
+parasitics: the nominal extraction's capacitance times 1.12 for the slow
+corner and 0.88 for the fast one (``flow/corner_rc.tcl``, commit 4ddc08f).
+Before repair it read setup -0.827 ns and 9 capacitance pins, against the
+sign-off's -0.744 ns and the same 9 pins, where the nominal extraction had
+read -0.419 ns and 1 pin. It ran in a copy of run 30's build folder, with
+make told to keep the stages before it (``make ECO=1 -o
+build/im2c/4_cts.odb gds``), since commit c104e14 had changed the tree
+script's text but not its estimates at the default setting.
+
+==========================  ============  ============
+figure (ECO's extraction)   before        after
+==========================  ============  ============
+setup, slow                 -0.827 ns     -0.670 ns
+setup TNS, slow             -32.83 ns     -23.77 ns
+hold, fast                  -0.031 ns     +0.002 ns
+capacitance pins            9             11
+router violations           3             13
+antenna violations          7             0
+cells / nets changed                      103 / 236
+time                                      4,602 s
+==========================  ============  ============
+
+Repair took setup to -0.222 ns on its own estimates, but the rerouted nets
+and the antenna diodes of three repair passes gave back most of it once
+extracted, and each detailed route of the changed nets (19 to 23 minutes)
+ended with more violations than the full route had left. The stage's check
+rejected the layout (``ECO CHECK FAILED: worse after the ECO: hold_wns_slow
+cap route``), so run 30 stands as routed.
+
+Clock skew on the routed wires
+------------------------------
+
+``make check-clock`` reads 1.03 ns of skew on run 30's extracted wires. Its
+figure takes the early arrivals with the 0.95 derate against the late ones
+with 1.05 (``20_cts_skew.rst``). The late arrivals alone, without derates,
+spread 0.735 ns on the extracted wires (2.100 to 2.835 ns) against 0.291 ns
+on the tree's estimate. Grouped by place, the middle of the T band, fed from
+the two taps, lies on its estimate (within 0.05 ns), and every other region
+is later than estimated, by 0.07 to 0.15 ns in the middle of the die and by
+0.22 to 0.40 ns at the west end (M, C and R bands below x = 1000 um). Run
+29 showed the same pattern (0.809 ns against 0.415 ns).
+
+A sum over the extracted SPEF and the routed DEF gives the clock nets' wire
+capacitance within 10% of the estimate (0.164 fF/um against 0.184), but
+their resistance 1.4 ohm/um on the double-width trunk and 2.6 ohm/um on the
+branches, vias included, against the 0.52 ohm/um of Metal4 that the tree was
+built with. The far ends of the longest trunk branches lose the most, which
+matches the pattern. Commit c104e14 therefore gives the tree's estimates a
+clock wire resistance of its own (``CTS_CLOCK_RES_SCALE``, 1 by default).
