@@ -107,7 +107,9 @@ capacitance by 1.12 (slow) and 0.88 (fast).
 With the pending rows brought to run 30 (commit 1e582c1), ``signoff run
 signoff/im2c.toml --record -j 6`` on the same build ended **SIGNOFF OPEN**
 with 24 checks passed and routing, antenna, lvs, slack and electrical open
-(18:33 to 19:15 on 2026-12-21).
+(18:33 to 19:15 on 2026-12-21). After it, ``signoff run signoff/im2c.toml
+--release -j 8`` ended **SIGNOFF FAIL** with 25 checks passed, the record
+check among them, and failed the same five items (19:16 to 19:40).
 
 The ECO stage on run 30
 -----------------------
@@ -162,3 +164,42 @@ branches, vias included, against the 0.52 ohm/um of Metal4 that the tree was
 built with. The far ends of the longest trunk branches lose the most, which
 matches the pattern. Commit c104e14 therefore gives the tree's estimates a
 clock wire resistance of its own (``CTS_CLOCK_RES_SCALE``, 1 by default).
+
+Run 31 tried that scale on run 30's detailed placement
+(``make THREADS=8 CTS_CLOCK_RES_SCALE=3 gds`` at commit c104e14, 8
+threads, from the tree on). It was judged on its routed wires and not
+signed off:
+
+=============================================  ==================  ==================
+figure                                         run 30 (scale 1)    run 31 (scale 3)
+=============================================  ==================  ==================
+tree estimate, insertion / skew                2.580 / 0.306 ns    3.002 / 0.509 ns
+late arrivals, routed, spread                  0.735 ns            0.877 ns
+``make check-clock``, routed, skew / insertion 1.03 / 2.98 ns      1.15 / 3.07 ns
+setup at global route after repair             -0.519 ns           -0.334 ns
+router / antenna violations                    3 / 7               2 / 7
+OpenRCX setup / hold fast                      -0.419 / -0.048 ns  -0.450 / -0.001 ns
+=============================================  ==================  ==================
+
+With the scale, every region but one came within 0.1 ns of its estimate,
+and the middle of the T band came 0.25 ns earlier than estimated: the taps'
+feed through the middle channel, on the wide-wire rule, has less resistance
+than the rest of the tree. The builder also balanced the scaled tree less
+well (0.509 ns on its own estimate). A single scale does not fit both kinds
+of branch, so the default stays at 1. Balancing the taps against the
+register tree on the global routes' parasitics, after global routing, is
+the next thing to try.
+
+What was not checked
+--------------------
+
+* Run 31 and the rejected ECO layout were not finished into views, and no
+  sign-off command ran on them.
+* The router's two shorts of run 30 were not traced to a cause beyond their
+  place; the ECO stage's reroute did not clear them.
+* Run 30's recovery miss is the wrappers' half-cycle reset recovery, which
+  design review C4 names as harmless when missed. No multicycle exception
+  was written for it, since that needs its own proof or assertion first.
+* The late-arrival figures above come from a short script outside the flow,
+  run on the routed databases with the flow's wire settings, and are not
+  part of any check.

@@ -28,10 +28,11 @@ is the current layout (runs/30_channel.rst). It was built from an empty
 build folder in a fresh clone at commit c0962de by `make THREADS=8
 SIGNOFF_JOBS=6 signoff`, from synthesis to the GDS, the views, the
 gate-level BIST and the own checks. The commits after it change the
-testbench (mutant 100), the ECO stage, the tree's clock wire estimate
-(off by default), `signoff/pending`, `runs/` and documents; none of them
-changes what the flow builds at its defaults up to detailed routing. Every
-miss stands in `signoff/pending` with its figure.
+testbench (mutant 100), the ECO stage (out of the default chain), the
+tree's clock wire estimate (at its default of 1 it sets the values that the
+tree used before), `signoff/pending`, `runs/` and documents. The flow was
+not rebuilt at the final commit. Every miss stands in `signoff/pending`
+with its figure.
 
 What is closed since run 29:
 
@@ -64,9 +65,14 @@ What is open:
 - The own clock rule on the routed parasitics: skew 1.03 ns against 0.6 ns
   (insertion 2.98 ns, within 3.0 ns). The sinks at the west end come 0.3 to
   0.4 ns later than the tree's estimate.
-- The ECO stage on the sign-off's corner parasitics repaired setup from
-  -0.827 to -0.222 ns on its estimates, but its routes raised the router
-  violations, which its check rejects (runs/30_channel.rst).
+- The ECO stage, now timing on the sign-off's corner parasitics, took
+  setup from -0.827 to -0.670 ns once extracted, but its routes raised the
+  router violations from 3 to 13, and its check rejected the layout
+  (runs/30_channel.rst).
+- A clock wire resistance three times Metal4's in the tree's estimates
+  (run 31) brought most regions to their estimate but left the middle of
+  the T band 0.25 ns early, and the routed skew rose to 1.15 ns. The
+  default stays at the plain estimate.
 
 The figures below come from run 30 unless their source names another run.
 
@@ -95,7 +101,29 @@ The figures below come from run 30 unless their source names another run.
 
 ### Sign-off runs of run 30
 
-SIGNOFF_RUNS_PLACEHOLDER
+`make THREADS=8 SIGNOFF_JOBS=6 signoff` ran in the fresh clone at commit
+c0962de from 15:59 to 18:37 on 2026-12-21: synthesis to the GDS in 82
+minutes, then the sign-off command, the gate-level BIST and the own checks
+side by side for 76 minutes, with three other flow runs on the machine. Its
+sign-off command (`-j 6`) ended SIGNOFF FAIL, because the pending rows were
+still run 29's (the clocks row had nothing left under it) and the record
+check found run 29's figures. Its own checks passed except `check-clock`
+(the routed skew above). The gate-level BIST passed 6 of 6 steps and its
+stuck-cell run 3 of 3.
+
+With the pending rows brought to run 30 (commit 1e582c1), the command ran
+twice more on the same build, one after the other:
+
+| run | verdict | checks |
+|---|---|---|
+| `signoff run signoff/im2c.toml --record -j 6`, 18:33 to 19:15 | **SIGNOFF OPEN** | 24 passed; open: routing, antenna, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record (the figures went to `runs/signoff.csv`) |
+| `signoff run signoff/im2c.toml --release -j 8 --out build/signoff-work/release`, 19:16 to 19:40 | **SIGNOFF FAIL** | 25 passed, the record check included (its figures lie within 2% of `runs/signoff.csv`); failed: routing, antenna, lvs, slack, electrical, since the release bars admit no open item |
+
+The checks that passed are lock, design, size, bench, coverage, mutants,
+placement, structure, grid, equiv, crossings, macros, parasitics, corners,
+exceptions, constrained, sdc, power, ir, rtl, gatesim, drc, clocks and
+goals. Release 1.0 is therefore not made.
+
 
 The cell count is about twice the 32,000-cell estimate, mostly because
 flops and multipliers in this kit are larger than the estimate assumed.
@@ -116,7 +144,7 @@ sign-off and is not part of this repository.
 | `make check-taps` | `power_virus`, `cancel` and `registers` with `TAPS` at 10 and 12, about a minute (runs/taps_10_12.rst). `make check-taps-bad` must fail it on a 15-cycle spacing limit |
 | `make check-gls FINAL=folder` | memory BIST on the routed netlist in a flow folder, without delays and with the routed delays of the slow and fast corners, about an hour with the three Icarus steps side by side (runs/gls_bist.rst). `make check-gls-bad` holds one SRAM cell stuck and must fail group 2 alone |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
-| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the routed database, or the ECO stage's with `ECO=1`. A fresh build to the GDS took about 85 minutes at `THREADS=8` without the ECO stage (run 30) |
+| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the routed database, or the ECO stage's with `ECO=1`. A fresh build to the GDS took 82 minutes at `THREADS=8` without the ECO stage (run 30) |
 | `make check-eco-bad` | the ECO stage's before-and-after check on worse figures, which must fail it |
 | `make check-crossings` | nets across macro rows A and B on the detailed placement, limit 160. `make check-crossings-bad` must fail at a limit of 20 |
 | `make congestion-map` | the congested global-route cells over the macros, `runs/im2c_congestion.png`; it fails when global routing left no congestion report |
