@@ -108,7 +108,8 @@ if {$::env(GRT_REPAIR)} {
   # (u_reg.txreq_target[4]_reg/Q at 401 fF against 300, u_corr.cell$2332/Y at 3.2 ns against 2.5).
   set margins [list -slew_margin $::env(GRT_REPAIR_MARGIN) -cap_margin $::env(GRT_REPAIR_MARGIN)]
   foreach {step command} [list design [list repair_design_around_fixed $held {*}$margins] \
-      setup [list repair_timing -setup -max_passes $::env(SETUP_PASSES) -skip_buffer_removal -verbose] \
+      setup [list repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(SETUP_PASSES) \
+        -skip_buffer_removal -verbose] \
       hold [list repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose]] {
     if {[catch $command message]} {
       puts "REPAIR STOPPED: $step repair at global route ended early: $message"
