@@ -190,11 +190,47 @@ of branch, so the default stays at 1. Balancing the taps against the
 register tree on the global routes' parasitics, after global routing, is
 the next thing to try.
 
+Run 32: a setup margin at global route
+--------------------------------------
+
+Since the sign-off read setup 0.2 ns below the global route's estimate
+after repair, run 32 repaired with ``GRT_SETUP_MARGIN=0.3`` and
+``GRT_REPAIR_MARGIN=40`` on run 30's clock-tree database (``make THREADS=8
+GRT_SETUP_MARGIN=0.3 GRT_REPAIR_MARGIN=40 -o build/im2c/4_cts.odb gds`` at
+commit 55f9727, 8 threads). It was judged on the flow's extraction and a
+sign-off run of the slack and electrical checks alone:
+
+==============================================  ==================  ==================
+figure                                          run 30              run 32
+==============================================  ==================  ==================
+setup / hold fast at global route after repair  -0.519 / +0.050 ns  -0.236 / +0.050 ns
+global route with repair, time                  15 min              23 min
+router / antenna violations                     3 / 7               4 / 12
+OpenRCX setup, ``clk`` group                    -0.31 ns            +0.16 ns
+OpenRCX recovery                                -0.419 ns           -0.685 ns
+OpenRCX hold, fast                              -0.048 ns           -0.026 ns
+design area                                     2,009,916 um2       2,022,911 um2
+sign-off setup, slow                            -0.744 ns, 47       -0.185 ns, 3
+                                                endpoints           endpoints
+sign-off recovery, slow                         -0.592 ns, 27       -0.882 ns, 28
+                                                endpoints           endpoints
+sign-off capacitance pins, slow                 9                   0
+==============================================  ==================  ==================
+
+The sign-off's slack and electrical checks ran on run 32 alone
+(``signoff run signoff/im2c.toml --only slack,electrical -j 8``): every
+capacitance pin passes, hold passes at every corner, and setup misses at
+three endpoints only. The margin did not reach the recovery of the first
+transmit path's wrapper registers, which got worse, and the router left
+more antenna violations. Run 32 was not
+finished into views and is not the current layout.
+
 What was not checked
 --------------------
 
-* Run 31 and the rejected ECO layout were not finished into views, and no
-  sign-off command ran on them.
+* Runs 31 and 32 and the rejected ECO layout were not finished into views.
+  No sign-off command ran on run 31 or the ECO layout, and only its slack
+  and electrical checks on run 32.
 * The router's two shorts of run 30 were not traced to a cause beyond their
   place; the ECO stage's reroute did not clear them.
 * Run 30's recovery miss is the wrappers' half-cycle reset recovery, which

@@ -69,6 +69,11 @@ What is open:
   setup from -0.827 to -0.670 ns once extracted, but its routes raised the
   router violations from 3 to 13, and its check rejected the layout
   (runs/30_channel.rst).
+- A setup margin of 0.3 ns and a 40% slew and capacitance margin in
+  repair at global route (run 32, not the current layout) took the
+  sign-off's setup to -0.185 ns at 3 endpoints and cleared every
+  capacitance pin. But its recovery miss grew to -0.882 ns, and it left 12
+  antenna violations and 4 router violations.
 - A clock wire resistance three times Metal4's in the tree's estimates
   (run 31) brought most regions to their estimate but left the middle of
   the T band 0.25 ns early, and the routed skew rose to 1.15 ns. The
