@@ -30,7 +30,8 @@ SIGNOFF_JOBS=6 signoff`, from synthesis to the GDS, the views, the
 gate-level BIST and the own checks. The commits after it change the
 testbench (mutant 100), the ECO stage (out of the default chain), the
 tree's clock wire estimate (at its default of 1 it sets the values that the
-tree used before), `signoff/pending`, `runs/` and documents. The flow was
+tree used before), a setup margin for repair at global route (0 by
+default), `signoff/pending`, `runs/` and documents. The flow was
 not rebuilt at the final commit. Every miss stands in `signoff/pending`
 with its figure.
 
