@@ -229,14 +229,22 @@ that exercises them yet.
        registers of its SRAM wrappers, and the one-cycle path from the
        synchronizer to the stage of ``g_tx[1]``.
      - medium
-     - Both are timed. The first is harmless if missed, because those
-       registers still load their reset values at the next falling edge.
+     - Both are timed. The first path now ends at a stage of its own in
+       each wrapper (``u_fall_reset``, bypassed in test mode), which the
+       unit's stage releases one rising edge earlier with a whole cycle
+       for the tree. The falling-edge registers are released half a cycle
+       after that stage, from a net inside the wrapper. They load their
+       reset values at the falling edge that the later release skips,
+       apart from ``ren_q`` of the single-port wrappers, which takes
+       ``~wen`` there while ``men_q`` is low, so no macro pin that counts
+       changes.
      - sign-off recovery and removal: run 29 met recovery at every
-       corner (worst +0.352 ns at the slow corner), after the unit
-       stages' reset trees were strengthened. Run 30 misses it by 0.592 ns
-       at the slow corner from ``g_tx[0].u_tx.u_reset_stage.stage_reg``
-       to the falling-edge registers of ``g_tx[0].u_tx.u_mem_hb2``
-       (27 endpoints), so this finding is open again
+       corner (worst +0.352 ns at the slow corner). Run 30 missed it by
+       0.592 ns at the slow corner from
+       ``g_tx[0].u_tx.u_reset_stage.stage_reg`` to the falling-edge
+       registers of ``g_tx[0].u_tx.u_mem_hb2`` (27 endpoints), before the
+       wrapper stage. ``reset_core`` and the BIST runs after the change;
+       the sign-off's recovery check on the next routed run
    * - C5
      - A write and a read of one leakage tap meet in the new request
        pipeline.
@@ -297,6 +305,19 @@ that exercises them yet.
        generator keeps only the first stage, and no cycle changes at any
        macro.
      - ``bist_rx``, ``bist_tx`` and the sign-off's setup check on run 30
+   * - C12
+     - A receive path's coefficient word went to ``u_reg.unit_word``
+       through a chain of priority assignments (gain, coefficient, then
+       signature words), 13 gates spread over the die, and missed setup by
+       0.744 ns on routed run 30
+       (``g_rx[0].u_rx.u_lms.coef_rd_data[8]_reg`` to
+       ``u_reg.unit_word[8]_reg``, 47 endpoints).
+     - high
+     - The unit sources are one-hot by address, so the word is an AND-OR
+       of them, with an assertion in ``reg_bank`` that at most one is
+       selected. No cycle changes at the port.
+     - ``registers``, ``correlator``, ``bist_rx`` and the assertion; the
+       sign-off's setup check on the next routed run
 
 Locked limit against the plan
 -----------------------------

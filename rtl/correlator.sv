@@ -419,6 +419,7 @@ module correlator #(
   sram_2p_256x32 u_mem_acc (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .wr_men     (wr_men),
     .wr_addr    (wr_addr),
     .wr_din     (wr_din),

@@ -132,6 +132,7 @@ module reg_bank #(
   logic [31:0] tx_word_seen;
   logic [3:0]  tx_fail_seen;
   logic [1:0]  tx_overrun_seen;
+  logic [31:0] unit_next;
   logic [31:0] unit_word;
   logic [31:0] stage_word;
   logic [31:0] read_stage;
@@ -369,25 +370,35 @@ module reg_bank #(
 
   // Gather the words of the receive paths, their SRAMs and the accumulator macro in a register
   // of their own. They come from across the M band, and through the read multiplexer in one
-  // cycle they missed setup by 3.5 ns (run 27).
+  // cycle they missed setup by 3.5 ns (run 27). The selects are one-hot (one register, one
+  // address), so the word is an AND-OR of the sources: written as a chain of priority
+  // assignments, the coefficient words passed thirteen gates on their way, spread over the die,
+  // and missed setup by 0.744 ns in run 30.
+  always_comb begin
+    unit_next = '0;
+    for (int p = 0; p < 4; p++) begin
+      unit_next = unit_next
+                | ({16'h0, gain_saved[p], 5'h0, gain_state[p]} & {32{read_gain[p]}})
+                | (coef_rd_data[p] & {32{read_coef[p]}});
+    end
+    for (int m = 0; m < 9; m++) begin
+      unit_next = unit_next | (bist_misr[m + 4] & {32{read_misr[m]}});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_word <= '0;
     end else begin
-      unit_word <= '0;
-      for (int p = 0; p < 4; p++) begin
-        if (read_gain[p]) begin
-          unit_word <= {16'h0, gain_saved[p], 5'h0, gain_state[p]};
-        end
-        if (read_coef[p]) begin
-          unit_word <= coef_rd_data[p];
-        end
-      end
-      for (int m = 0; m < 9; m++) begin
-        if (read_misr[m]) begin
-          unit_word <= bist_misr[m + 4];
-        end
-      end
+      unit_word <= unit_next;
+    end
+  end
+
+  // check that at most one unit source is selected, as the AND-OR takes for granted
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot0({read_gain, read_coef, read_misr}))
+        else $error("more than one unit word selected for a read");
     end
   end
 

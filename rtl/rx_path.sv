@@ -220,6 +220,7 @@ module rx_path #(
   sram_2p_256x16 u_mem_hist (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .wr_men     (hist_wr_men),
     .wr_addr    (hist_wr_addr),
     .wr_din     (hist_wr_din),
@@ -240,6 +241,7 @@ module rx_path #(
   sram_1p_64x64 u_mem_coef (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .men        (store_men),
     .wen        (store_wen),
     .addr       (store_addr),

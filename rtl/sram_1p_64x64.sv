@@ -3,6 +3,7 @@
 module sram_1p_64x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        men,
   input  logic        wen,
   input  logic [5:0]  addr,
@@ -20,6 +21,7 @@ module sram_1p_64x64 (
 );
 
   logic        clk_n;
+  logic        fall_rst_n;
   logic        in_range;
   logic        men_q;
   logic        wen_q;
@@ -48,11 +50,22 @@ module sram_1p_64x64 (
     .clk_n (clk_n)
   );
 
+  // Release the falling-edge registers from a stage of their own beside them, one rising edge
+  // after the unit's stage. From the unit's stage they had half a cycle for the release across
+  // the unit's reset tree, which missed recovery by 0.592 ns in run 30. They load their reset
+  // values at the falling edge that the later release skips, so they act as before.
+  reset_stage u_fall_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (fall_rst_n)
+  );
+
   assign in_range = (bist_addr[7:6] == 2'b00);
 
   // launch every macro input on the falling edge for hold margin
-  always_ff @(posedge clk_n or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_n or negedge fall_rst_n) begin
+    if (!fall_rst_n) begin
       men_q      <= 1'b0;
       wen_q      <= 1'b0;
       ren_q      <= 1'b0;
@@ -70,8 +83,8 @@ module sram_1p_64x64 (
   // Take the BIST broadcast only while this macro's group runs. The kit charges
   // every toggle of a BIST pin even with BIST_MEN low, so the pins of a macro
   // outside the running group hold still.
-  always_ff @(posedge clk_n or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_n or negedge fall_rst_n) begin
+    if (!fall_rst_n) begin
       bist_wen_q  <= 1'b0;
       bist_ren_q  <= 1'b0;
       bist_addr_q <= '0;

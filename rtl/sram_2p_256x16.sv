@@ -3,6 +3,7 @@
 module sram_2p_256x16 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        wr_men,
   input  logic [7:0]  wr_addr,
   input  logic [15:0] wr_din,
@@ -20,6 +21,7 @@ module sram_2p_256x16 (
 );
 
   logic        clk_n;
+  logic        fall_rst_n;
   logic        wr_men_q;
   logic [7:0]  wr_addr_q;
   logic [15:0] wr_din_q;
@@ -46,9 +48,20 @@ module sram_2p_256x16 (
     .clk_n (clk_n)
   );
 
+  // Release the falling-edge registers from a stage of their own beside them, one rising edge
+  // after the unit's stage. From the unit's stage they had half a cycle for the release across
+  // the unit's reset tree, which missed recovery by 0.592 ns in run 30. They load their reset
+  // values at the falling edge that the later release skips, so they act as before.
+  reset_stage u_fall_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (fall_rst_n)
+  );
+
   // launch every macro input on the falling edge for hold margin
-  always_ff @(posedge clk_n or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_n or negedge fall_rst_n) begin
+    if (!fall_rst_n) begin
       wr_men_q  <= 1'b0;
       rd_men_q  <= 1'b0;
       bist_en_q <= 1'b0;
@@ -66,8 +79,8 @@ module sram_2p_256x16 (
   // Take the BIST broadcast only while this macro's group runs. The kit charges
   // every toggle of a BIST pin even with BIST_MEN low, so the pins of a macro
   // outside the running group hold still.
-  always_ff @(posedge clk_n or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_n or negedge fall_rst_n) begin
+    if (!fall_rst_n) begin
       bist_addr_q <= '0;
       bist_data_q <= 1'b0;
     end else if (bist_en) begin

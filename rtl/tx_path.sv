@@ -228,6 +228,7 @@ module tx_path (
   sram_1p_64x64 u_mem_hb1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .men        (hb1_men),
     .wen        (hb1_wen),
     .addr       (hb1_addr),
@@ -247,6 +248,7 @@ module tx_path (
   sram_1p_64x64 u_mem_hb2 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .men        (hb2_men),
     .wen        (hb2_wen),
     .addr       (hb2_addr),
