@@ -265,19 +265,26 @@ SETUP_PASSES         := 1000
 # Routing
 MIN_ROUTE_LAYER := Metal2
 ROUTE_THREADS   := 8
-# The macro rows still overflow global routing (runs/21_place_band_spread.rst). These settings
-# let the layout go on to detailed routing, finishing and sign-off with the overflow and the
-# router's violations left in it, each listed in signoff/pending.
+# Global routing has had no overflow since run 30. These settings still let a layout go on to
+# detailed routing, finishing and sign-off with overflow or router violations left in it, each
+# then listed in signoff/pending.
 GRT_ITERATIONS          := 10
-# Repair slew, capacitance, setup and hold on the global routes, with incremental rerouting
+# Repair slew, capacitance, setup and hold on the global routes, with incremental rerouting.
+# Percent of slew and capacitance kept in hand: with 25, run 30 left 9 capacitance pins over at
+# the sign-off; with 40, run 32 left none.
 GRT_REPAIR              := 1
-GRT_REPAIR_MARGIN       ?= 25
-# Setup slack in ns that repair at global route aims above zero
-GRT_SETUP_MARGIN        ?= 0
+GRT_REPAIR_MARGIN       ?= 40
+# Setup slack in ns that repair at global route aims above zero: setup reads better once
+# extracted than at global route, but the sign-off's slow corner scales the extracted
+# capacitance by 1.12. With 0, run 30 missed setup by 0.744 ns at 47 endpoints; with 0.3, run 32
+# missed it by 0.185 ns at 3.
+GRT_SETUP_MARGIN        ?= 0.3
 GRT_ALLOW_CONGESTION    := 1
 # Keep the clock tree's double-width rule at global route
 CLOCK_NDR               := 1
-ROUTE_END_ITER          := 5
+# Detailed routing passes: run 30 stopped at its limit of 5 with 3 shorts left (46, 7 and 3 after
+# passes 3 to 5); the later passes work only around the markers left and take seconds
+ROUTE_END_ITER          := 20
 ROUTE_ACCEPT_VIOLATIONS := 1
 ANTENNA_ITERATIONS      := 0
 ANTENNA_CELL    := sg13g2_antennanp
@@ -286,6 +293,8 @@ ANTENNA_PASSES  := 3
 # Percent of the ratio kept in hand at global route: with 10, detailed routing's own layer
 # choices left 25 nets over the rule in run 29
 ANTENNA_MARGIN  := 30
+# Diode repair on the detailed routes, each pass followed by an incremental detailed route
+ANTENNA_DRT_PASSES := 2
 
 # Finishing, with the flow's OpenRCX rules, since the kit ships none
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -301,7 +310,7 @@ CTS_SETTINGS    := MACROS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER
 ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ANTENNA_CELL \
                    GRT_ITERATIONS GRT_ALLOW_CONGESTION CLOCK_NDR GRT_REPAIR GRT_REPAIR_MARGIN GRT_SETUP_MARGIN SETUP_PASSES HOLD_MARGIN \
                    ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
-                   ANTENNA_ITERATIONS
+                   ANTENNA_ITERATIONS ANTENNA_DRT_PASSES ANTENNA_MARGIN
 ANTENNA_SETTINGS := MACROS ROUTE_THREADS ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN
 ECO_SETTINGS    := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ROUTE_END_ITER \
                    GRT_ALLOW_CONGESTION SETUP_PASSES HOLD_MARGIN ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN \
