@@ -132,6 +132,7 @@ module reg_bank #(
   logic [31:0] tx_word_seen;
   logic [3:0]  tx_fail_seen;
   logic [1:0]  tx_overrun_seen;
+  logic [16:0] unit_selects;
   logic [31:0] unit_next;
   logic [31:0] unit_word;
   logic [31:0] stage_word;
@@ -395,9 +396,11 @@ module reg_bank #(
   end
 
   // check that at most one unit source is selected, as the AND-OR takes for granted
+  assign unit_selects = {read_gain, read_coef, read_misr};
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($onehot0({read_gain, read_coef, read_misr}))
+      assert ((unit_selects & (unit_selects - 17'd1)) == 17'd0)
         else $error("more than one unit word selected for a read");
     end
   end
