@@ -316,8 +316,10 @@ that exercises them yet.
      - The unit sources are one-hot by address, so the word is an AND-OR
        of them, with an assertion in ``reg_bank`` that at most one is
        selected. No cycle changes at the port.
-     - ``registers``, ``correlator``, ``bist_rx`` and the assertion; the
-       sign-off's setup check on the next routed run
+     - ``registers``, ``correlator``, ``bist_rx`` and the assertion, which
+       the four-state check's third run (``tests/xcheck``, two selects
+       forced) sees fail; the sign-off's setup check on the next routed
+       run
 
 Locked limit against the plan
 -----------------------------

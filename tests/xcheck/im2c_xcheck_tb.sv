@@ -9,6 +9,7 @@ module im2c_xcheck_tb;
   logic        rst_n = 1'b0;
   logic        reg_rst_n = 1'b0;
   logic        unknown_input;
+  logic        two_selects;
   logic        rxin0_valid = 1'b0;
   logic [3:0]  rxout_valid;
   logic        reg_ack;
@@ -102,6 +103,17 @@ module im2c_xcheck_tb;
     #1;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+
+    // select two unit words for a read to see reg_bank's one-hot assertion fail
+    two_selects = $test$plusargs("two_selects");
+    if (two_selects) begin
+      repeat (20) @(posedge clk);
+      #1;
+      force dut.u_reg.read_select = 30'h0000_C000;
+      repeat (4) @(posedge clk);
+      #1;
+      release dut.u_reg.read_select;
+    end
 
     // drive an unknown valid to see the check fail
     if (unknown_input) begin

@@ -21,7 +21,15 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s im2c_xcheck_tb \
 echo "xcheck: run after reset"
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
 grep -q "XCHECK PASS" "$out/xcheck.log"
+if grep -q "more than one unit word selected" "$out/xcheck.log"; then
+  echo "xcheck: the one-hot assertion of the unit words fired on the clean run"
+  exit 1
+fi
 echo "xcheck: run with an unknown rxin0_valid, expected to fail"
 vvp -n "$out/xcheck.vvp" +unknown_input | tee "$out/xcheck_bad.log"
 grep -q "XCHECK FAIL" "$out/xcheck_bad.log"
 echo "xcheck: passed, and failed as expected on the unknown input"
+echo "xcheck: run with two unit words selected for a read, expected to fail the one-hot assertion"
+vvp -n "$out/xcheck.vvp" +two_selects | tee "$out/xcheck_onehot.log"
+grep -q "more than one unit word selected" "$out/xcheck_onehot.log"
+echo "xcheck: the one-hot assertion failed as expected"
