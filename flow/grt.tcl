@@ -67,6 +67,26 @@ set options [list -congestion_iterations $::env(GRT_ITERATIONS) \
 if {$::env(GRT_ALLOW_CONGESTION)} {
   lappend options -allow_congestion
 }
+# Keep signal wires out of Metal4 inside the SRAMs, where the macros' supply straps run the
+# full height. The only Metal4 signal wire inside a macro in run 30 was the router's stubborn
+# short of net21686 with a VSS strap, 2.4 um inside u_corr.u_mem_acc's pin edge, which came
+# back at another strap after a second detailed route. The band of MACRO_M4_INSET um along each
+# edge stays open for the vias of pin access. flow/route.tcl removes these obstructions once
+# routed, so that they reach neither the DEF nor the GDS.
+set m4_inset [expr {round($::env(MACRO_M4_INSET) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set m4_layer [[ord::get_db_tech] findLayer Metal4]
+set m4_blocked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $m4_layer \
+      [expr {[$box xMin] + $m4_inset}] [expr {[$box yMin] + $m4_inset}] \
+      [expr {[$box xMax] - $m4_inset}] [expr {[$box yMax] - $m4_inset}]
+    incr m4_blocked
+  }
+}
+puts "Metal4 obstructions inside macros: $m4_blocked"
+
 global_route {*}$options
 proc congested_cells {} {
   set congested 0

@@ -31,6 +31,16 @@ puts "Router violations: $violations"
 check_antennas -report_file $::env(REPORT_DIR)/antenna_route.rpt
 puts "Antenna violations: [ant::antenna_violation_count]"
 
+# Remove the Metal4 obstructions that global routing put inside the macros
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal4"} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "Metal4 obstructions removed: $removed"
+
 write_db $::env(OUTPUT_DB)
 if {$violations > 0 && !$::env(ROUTE_ACCEPT_VIOLATIONS)} {
   error "$violations routing violations remain"
