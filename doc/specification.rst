@@ -349,8 +349,12 @@ paths, the correlator, the BIST generator and the register bank's core
 side), so every core unit is released at the third rising edge of ``clk``
 after ``rst_n`` rises, and the first edge that can accept a sample or a
 request is the fourth. The stages are a pipeline after one synchronizer,
-so all units leave reset on the same edge. In ``test_mode`` they are
-bypassed with the synchronizers.
+so all units leave reset on the same edge. Inside each SRAM wrapper the
+falling-edge input registers are released by a further stage, one rising
+edge after their unit, from beside them. At the falling edge that this
+skips, the unit's requests are still at their reset values, so the macro
+stays idle either way. In ``test_mode`` every stage is bypassed with the
+synchronizers.
 
 Core reset alone (``rst_n``)
     Every core register returns to its reset value: datapaths, coefficients,
