@@ -573,6 +573,7 @@ signoff: $(FINAL_GDS)
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	tests/xcheck/run.sh || failed="$$failed xcheck"; \
+	tests/multicycle/run.sh || failed="$$failed multicycle"; \
 	wait $$command || failed="$$failed signoff"; \
 	cat $(LOGS)/signoff_command.log; \
 	wait $$gls || failed="$$failed check-gls"; \

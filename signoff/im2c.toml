@@ -21,7 +21,7 @@ gds = "$build/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/read_select.sdc"]
 
 [[mode]]
 name = "shift"
@@ -29,7 +29,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/mbist.sdc", "constraints/read_select.sdc"]
 
 # Tester budget in scan shift, 40% of the shift period in and out on every clocked pin
 [[timing.port]]
