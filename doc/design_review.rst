@@ -244,7 +244,8 @@ that exercises them yet.
        ``g_tx[0].u_tx.u_reset_stage.stage_reg`` to the falling-edge
        registers of ``g_tx[0].u_tx.u_mem_hb2`` (27 endpoints), before the
        wrapper stage. ``reset_core`` and the BIST runs after the change;
-       the sign-off's recovery check on the next routed run
+       the sign-off's recovery and removal checks pass at every corner on
+       routed run 33
    * - C5
      - A write and a read of one leakage tap meet in the new request
        pipeline.
@@ -315,11 +316,16 @@ that exercises them yet.
      - high
      - The unit sources are one-hot by address, so the word is an AND-OR
        of them, with an assertion in ``reg_bank`` that at most one is
-       selected. No cycle changes at the port.
+       selected. No cycle changes at the port. The select is held from the
+       taken read until the port has the word, so its paths into the
+       AND-OR are timed over two cycles (``constraints/read_select.sdc``).
      - ``registers``, ``correlator``, ``bist_rx`` and the assertion, which
        the four-state check's third run (``tests/xcheck``, two selects
-       forced) sees fail; the sign-off's setup check on the next routed
-       run
+       forced) sees fail; ``tests/multicycle/run.sh`` for the two-cycle
+       select, with a run that moves it mid-read and fails. On routed run
+       33 the sign-off reads -0.742 ns at 11 select endpoints without the
+       multicycle and -0.120 ns at 3 coefficient endpoints with it, so
+       this finding stays open
 
 Locked limit against the plan
 -----------------------------

@@ -54,6 +54,7 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 30     66,823    routed, GDS, sign-off       -0.419     -9.797     -0.048    0          3      2,009,916
 31     66,823    routed, GDS                 -0.450     -10.481    -0.001    0          2      2,014,064
 32     66,823    routed, GDS                 -0.685     -15.296    -0.026    0          4      2,022,911
+33     66,416    routed, GDS, sign-off       -0.198     -0.198     -0.016    0          8      2,026,482
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -80,7 +81,9 @@ folder in a fresh clone. Runs 29a and 29b were its first two attempts:
 tree (``29_passages.rst``). Run 30, also a fresh build, is the first with
 no overflow at global routing, run 31 is its placement with another
 clock wire estimate for the tree, and run 32 its tree with a setup margin
-at global route. Area is the design area, macros
+at global route. Run 33, a fresh build, has the wrapper reset stages and the
+one-hot unit read; its router violations are counted after its diode pass.
+Area is the design area, macros
 included (730,262 um2 of it), where it was recorded.
 
 Records
@@ -98,8 +101,9 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``21_place_band_spread.rst`` (runs 21 to 25), ``26_passages_repair.rst``,
 ``26_clock_leaves.rst`` (run 26b), ``27_crossings.rst``, ``27_eco.rst``
 (the ECO stage tried on run 27), ``28_wire_estimates.rst`` and
-``29_passages.rst`` (runs 29a, 29b and 29, with the ECO stage on run 29)
-and ``30_channel.rst`` (run 30, its ECO stage, and runs 31 and 32).
+``29_passages.rst`` (runs 29a, 29b and 29, with the ECO stage on run 29),
+``30_channel.rst`` (run 30, its ECO stage, and runs 31 and 32) and
+``33_wrapper_reset.rst`` (run 33).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the

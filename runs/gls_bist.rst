@@ -1,6 +1,21 @@
 Memory BIST on the routed netlist
 =================================
 
+Run 33
+------
+
+Inside ``make signoff`` of run 33, ``make check-gls`` and ``make
+check-gls-bad`` ran side by side on the routed netlist (``6_final.v``
+written at 23:30 on 2026-12-21 by the flow of commit 0c62e63, MD5
+0fef28fbf2b4), with the scripts of that commit. Both passed:
+``check-gls`` 6 of 6 steps in 5,404 s and ``check-gls-bad`` 3 of 3 in
+5,446 s, on a machine shared with the sign-off command, the own checks and
+two other runs. Every group passes without delays and with the routed
+delays of the slow and fast corners at the 7.299 ns clock, and every
+signature matches the model. With one cell of macro 5 held stuck, group 2
+alone fails (``MISR[5]`` 0x346B7C5D against 0x0514F28B, its ``FAIL`` flag
+set).
+
 Run 30
 ------
 

@@ -1,10 +1,31 @@
 Static IR drop at 1.25 times the power-virus power
 ==================================================
 
-Run 30, the fresh build
+Run 33, the fresh build
 -----------------------
 
 .. image:: ir_map.png
+
+On run 33 the own check ran inside ``make signoff`` at commit 0c62e63
+(``make check-ir``, power timed on the routed database with its
+``6_final.spef``, 1,359 s with the netlist simulator built in 665 s of it,
+on a machine shared with the sign-off command and the gate-level BIST). It
+passes both rails:
+
+====  ==========  ==================  ==================================================
+rail  power set   worst drop          worst terminal
+====  ==========  ==================  ==================================================
+VDD   198.94 mW   7.47 mV, 0.622%     ``FILLER_186_1926/VDD`` at (945.1, 729.5) um
+VSS   198.94 mW   7.48 mV, 0.623%     ``FILLER_56_1278/VSS`` at (633.8, 234.4) um
+====  ==========  ==================  ==================================================
+
+The grid is the one of run 28, and ``runs/ir_map.png`` is now run 33's map.
+The VDD point lies in the T band over row A, as in run 30; the VSS point
+lies in the M band above row C. The maps were not compared point by point
+with run 30's.
+
+Run 30, the fresh build
+-----------------------
 
 On run 30 the own check ran inside ``make signoff`` at commit c0962de
 (``make check-ir``, power timed on the routed database with its
@@ -18,8 +39,8 @@ VDD   196.84 mW   7.18 mV, 0.599%     ``clkbuf_3_1_0_g_tx[0].u_tx.gclk_back/VDD`
 VSS   196.84 mW   7.24 mV, 0.603%     ``FILLER_188_1574/VSS`` at (777.6, 733.3) um
 ====  ==========  ==================  ==================================================
 
-The grid is the one of run 28, and ``runs/ir_map.png`` is now run 30's map.
-Both worst points lie in the T band over A0, where the first transmit
+The grid is the one of run 28; run 30's map was ``runs/ir_map.png`` until
+run 33. Both worst points lie in the T band over A0, where the first transmit
 path's gated tree and half-band logic sit. The maps were not compared point
 by point with run 29's.
 

@@ -13,123 +13,92 @@ implemented flat in IHP SG13G2 at 137 MHz.
 
 ![routed design](runs/im2c_routed.png)
 
-The picture is the routed layout of run 30 without the supply grid and fill
+The picture is the routed layout of run 33 without the supply grid and fill
 (`make picture`): the T band with both transmit paths at the top, macro
 rows A and B under it with the 160 um middle channel between A1/B1 and
 A2/B2, the M band, row C and the R band. The placement density of the same
-run is in `runs/im2c_placed.png`. Run 30's global route had no congested
-cell, so it has no congestion map; run 29's, with its 211 cells in the
-100 um channel, is `runs/im2c_congestion_run29.png`.
+run is in `runs/im2c_placed.png`, and its IR map in `runs/ir_map.png`.
+Runs 30 and 33 had no congested global-route cell, so they have no
+congestion map; run 29's, with its 211 cells in the 100 um channel, is
+`runs/im2c_congestion_run29.png`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Run 30
-is the current layout (runs/30_channel.rst). It was built from an empty
-build folder in a fresh clone at commit c0962de by `make THREADS=8
-SIGNOFF_JOBS=6 signoff`, from synthesis to the GDS, the views, the
-gate-level BIST and the own checks. The commits after it change the
-testbench (mutant 100), the ECO stage (out of the default chain), the
-tree's clock wire estimate (at its default of 1 it sets the values that the
-tree used before), a setup margin for repair at global route (0 by
-default), `signoff/pending`, `runs/` and documents. The flow was
-not rebuilt at the final commit. Every miss stands in `signoff/pending`
-with its figure.
+The design is **not signed off**, and release 1.0 has not been made. Run 33
+is the current layout (runs/33_wrapper_reset.rst). It was built from an
+empty build folder in a fresh clone by `make THREADS=8 SIGNOFF_JOBS=6
+signoff`, from synthesis to the GDS, the views, the gate-level BIST and the
+own checks. Synthesis to the clock tree ran at commit 4d7a8ce; make was then
+stopped before global routing, the clone was brought to commit 0c62e63, and
+make went on from global routing. No input of the earlier stages changed
+between the two, so the build is the one that commit 0c62e63 gives. The
+commits after it add the read-select multicycle (`constraints/read_select.sdc`,
+read by the sign-off only, with its bench), `signoff/pending`, `runs/` and
+documents; none of them is an input of a flow stage.
 
-What is closed since run 29:
+What is closed since run 30:
 
-- Global routing has no overflow: the middle channel is 160 um wide
-  (0 congested cells, against 211 in run 29), and the router's Metal4
-  shorts at the SRAM edges beside the channel are gone.
-- The BIST half-cycle paths meet timing: every receive path and the
-  correlator take the broadcast's second stage beside their macros.
-- Clock slew passes at every corner. The nine registers that hung on branch
-  nets of the tree have leaf buffers of their own.
-- Slew passes everywhere, and capacitance misses fell from 41 to 9 pins,
-  with 25% margin kept in repair at global route.
-- Antenna violations after detailed routing fell from 25 to 7.
-- The tree's double-width rule stays on all 54 trunk nets.
-- Mutant 100 is caught again (30 of 30 and 20 of 20), by an exact check of
-  the acknowledge edge after a short core reset (runs/mutants.rst).
+- Recovery: every SRAM wrapper releases its falling-edge registers from a
+  reset stage of its own beside them (design review C4). Recovery and
+  removal pass at every corner.
+- Antennas: a diode pass on the detailed routes, with an incremental route,
+  cleared the 17 antenna nets that the router's layer choices made. The
+  sign-off's antenna check passes.
+- Electrical: with 40% slew and capacitance kept in hand at global route,
+  no capacitance, slew or fanout pin fails.
+- The register bank's read of the unit words: an AND-OR of one-hot selects
+  (design review C12), with the select's paths timed over two cycles
+  (`constraints/read_select.sdc`, checked at every port read by
+  `tests/multicycle/run.sh`). The 47 endpoints of run 30 at -0.744 ns are
+  down to 3 at -0.120 ns.
+- Global routing had no overflow; repair at global route aimed 0.3 ns
+  above zero and ended at -0.017 ns.
 
 What is open:
 
-- Routing: 4 router violations, 2 shorts with VSS (`net21686` beside the
-  correlator's SRAM, `net19000` in the T band). They also make the one LVS
-  short.
-- 7 antenna violations after detailed routing.
-- Setup -0.744 ns at the slow corner (47 endpoints, a register read from
-  `g_rx[0]`'s LMS into the register bank) and recovery -0.592 ns (27
-  endpoints, `g_tx[0]`'s reset into the falling-edge registers of its second
-  half-band SRAM's wrapper).
-- Electrical: 9 capacitance pins at the slow corner, worst
-  `u_txreg.rd_word[0]_reg/Q` at 341.3 fF against 300 fF.
-- The own clock rule on the routed parasitics: skew 1.03 ns against 0.6 ns
-  (insertion 2.98 ns, within 3.0 ns). The sinks at the west end come 0.3 to
-  0.4 ns later than the tree's estimate.
-- The ECO stage, now timing on the sign-off's corner parasitics, took
-  setup from -0.827 to -0.670 ns once extracted, but its routes raised the
-  router violations from 3 to 13, and its check rejected the layout
-  (runs/30_channel.rst).
-- A setup margin of 0.3 ns and a 40% slew and capacitance margin in
-  repair at global route (run 32, not the current layout) took the
-  sign-off's setup to -0.185 ns at 3 endpoints and cleared every
-  capacitance pin. But its recovery miss grew to -0.882 ns, and it left 12
-  antenna violations and 4 router violations.
-- A clock wire resistance three times Metal4's in the tree's estimates
-  (run 31) brought most regions to their estimate but left the middle of
-  the T band 0.25 ns early, and the routed skew rose to 1.15 ns. The
-  default stays at the plain estimate.
+- Routing and LVS: one net, `_09444_`, shorts a VDD strap of the
+  correlator's accumulator SRAM 2.7 um inside its top edge. The global
+  route's cell row straddles that edge and takes Metal4 drops there that the
+  detailed router cannot fit. Run 30's shorts lay on the same edge. The
+  Metal4 obstruction inside the SRAMs that run 33 added did not reach this
+  cause (runs/33_wrapper_reset.rst).
+- Setup -0.120 ns at the slow corner, 3 endpoints: the coefficient read from
+  `g_rx[0]`'s LMS across the die into `u_reg.unit_word`.
+- The own clock rule on the routed parasitics: skew 1.09 ns against 0.6 ns
+  and insertion 3.15 ns against 3.0 ns. The extracted clock wires have 3 to
+  5 times the resistance that the tree is built with (runs/30_channel.rst).
+- Nets across rows A and B rose from 98 to 148 (limit 160), not yet broken
+  down by net.
 
-The figures below come from run 30 unless their source names another run.
+The figures below come from run 33 unless their source names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained receive spacing | 16 cycles at most | 16 cycles | bench run `power_virus`, sign-off `bench` of run 30 |
-| receive latency | 4 cycles at most | 2 cycles | bench run `power_virus`, sign-off `bench` of run 30 |
+| sustained receive spacing | 16 cycles at most | 16 cycles | bench run `power_virus`, sign-off `bench` of run 33 |
+| receive latency | 4 cycles at most | 2 cycles | bench run `power_virus`, sign-off `bench` of run 33 |
 | receive spacing and latency at 10 and 12 taps | 16 and 4 cycles at most | 16 and 2 cycles (RTL) | `make check-taps`, runs/taps_10_12.rst |
-| cells | 64,000 planned, 1.5 times that in synthesis | 66,823 in the flow's synthesis (66,810 in the sign-off's), size check passes | sign-off run of run 30 |
-| starting utilization | 53% of the frozen netlist | outline frozen at 53.0%; the current netlist starts at 53.69% of it | `make check-floorplan`, run 30 |
-| outline | 5:1, frozen | 4271.40 x 854.28 um, die area goal passes | sign-off run of run 30 |
-| nets across rows A and B | 160 at most | 98 on the detailed placement | run 30, `make check-crossings` |
-| global routing | no overflow | 0 congested cells after 10 passes and after repair | run 30 |
-| detailed routing | no violations | 3 after five passes (4 in the sign-off's count, 2 shorts), 7 antenna violations: **not met** | run 30 |
-| setup and hold, routed | met at slow and fast | setup -0.744 ns slow (47 endpoints); recovery -0.592 ns (27 endpoints); hold met at every corner (+0.0003 ns worst, fast). OpenRCX in the flow: -0.419 / +0.175 / -0.048 ns: **not met** | sign-off run of run 30 |
-| clock skew / insertion, clk, routed parasitics | 0.6 ns / 3.0 ns | 1.03 ns / 2.98 ns over all sinks: skew **not met** | run 30, `make check-clock` |
-| clock slew | 150 ps | passes at every corner; port-register skew passes | sign-off run of run 30 |
-| hold buffers | under 10% of cell area | 0.70% (551 cells) | run 30, `make check-clock` |
-| scan | 8 chains, no clock crossed, balanced by length | 8 chains pass the shift | run 30, `make check-scan` |
-| static IR drop at 1.25 x power-virus power | 2% per rail | VDD 0.599%, VSS 0.603% (196.84 mW); sign-off `ir` passes | run 30, `make check-ir`, runs/ir_drop.rst |
-| power virus | highest candidate | 154.96 mW by the timer (157.47 mW with the SRAMs' own figures), above 151.71 and 144.63 mW (routed, extracted wires) | run 30, `make check-power` |
-| BIST group power | below the power virus | every group 8.0% or more below (routed, extracted wires) | run 30, `make check-power` |
-| memory BIST on the routed netlist | every group passes, signatures as the model | all five groups pass without delays and with the routed delays of the slow and fast corners at 137 MHz, every signature as the model; a stuck cell of macro 5 fails group 2 alone | run 30, `make check-gls`, `make check-gls-bad`, runs/gls_bist.rst |
-| hand-off views | built and checked | every view of doc/views.rst built; the abstract, timing models and written SDC checks pass; the SPEF is one extraction copied for each corner, since the kit ships one set of extraction rules | run 30, `make views`, `make check-views` |
-| DRC, LVS | clean | DRC (main rules) clean. LVS: one short of VSS with `net19000` and `net21686` from the router's two shorts: **not met** | sign-off run of run 30 |
+| cells | 64,000 planned, 1.5 times that in synthesis | 66,416 in the flow's synthesis, size check passes | sign-off run of run 33 |
+| starting utilization | 53% of the frozen netlist | outline frozen at 53.0%; the current netlist starts at 53.61% of it | `make check-floorplan`, run 33 |
+| outline | 5:1, frozen | 4271.40 x 854.28 um | sign-off run of run 33 |
+| nets across rows A and B | 160 at most | 148 on the detailed placement | run 33, `make check-crossings` |
+| global routing | no overflow | 0 congested cells after 10 passes and after repair | run 33 |
+| detailed routing | no violations | 8 router markers on one net; 3 markers and 1 short (VDD with `_09444_`) in the sign-off's count; 0 antenna violations: **not met** | run 33 |
+| setup and hold, routed | met at slow and fast | setup -0.120 ns slow (3 endpoints); recovery, removal and hold met at every corner. OpenRCX in the flow, without the read-select multicycle: -0.198 / +0.046 / -0.016 ns: **not met** | sign-off runs of run 33 |
+| clock skew / insertion, clk, routed parasitics | 0.6 ns / 3.0 ns | 1.09 ns / 3.15 ns over all sinks: **not met** | run 33, `make check-clock` |
+| clock slew | 150 ps | passes at every corner; port-register skew passes | sign-off run of run 33 |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over | sign-off run of run 33 |
+| hold buffers | under 10% of cell area | 0.84% (668 cells) | run 33, `make check-clock` |
+| scan | 8 chains, no clock crossed, balanced by length | 8 chains pass the shift | run 33, `make check-scan` |
+| static IR drop at 1.25 x power-virus power | 2% per rail | VDD 0.622%, VSS 0.623% (198.94 mW); sign-off `ir` passes | run 33, `make check-ir` |
+| power virus | highest candidate | 156.64 mW by the timer (159.15 mW with the SRAMs' own figures), above 153.33 and 146.05 mW (routed, extracted wires) | run 33, `make check-power` |
+| BIST group power | below the power virus | every group 8.0% or more below (routed, extracted wires) | run 33, `make check-power` |
+| memory BIST on the routed netlist | every group passes, signatures as the model | all five groups pass without delays and with the routed delays of the slow and fast corners at 137 MHz, every signature as the model; a stuck cell of macro 5 fails group 2 alone | run 33, `make check-gls`, `make check-gls-bad`, runs/gls_bist.rst |
+| hand-off views | built and checked | every view of doc/views.rst built; the abstract, the timing models of the three corners and the written SDC of the three modes pass their checks; the SPEF is one extraction copied for each corner, since the kit ships one set of extraction rules; the written SDC does not carry the read-select multicycle | run 33, `make views`, `make check-views` |
+| DRC, LVS | clean | DRC (main rules) clean. LVS: one short of VDD with `_09444_`, from the router's short: **not met** | sign-off run of run 33 |
 
-### Sign-off runs of run 30
+### Sign-off runs of run 33
 
-`make THREADS=8 SIGNOFF_JOBS=6 signoff` ran in the fresh clone at commit
-c0962de from 15:59 to 18:37 on 2026-12-21: synthesis to the GDS in 82
-minutes, then the sign-off command, the gate-level BIST and the own checks
-side by side for 76 minutes, with three other flow runs on the machine. Its
-sign-off command (`-j 6`) ended SIGNOFF FAIL, because the pending rows were
-still run 29's (the clocks row had nothing left under it) and the record
-check found run 29's figures. Its own checks passed except `check-clock`
-(the routed skew above). The gate-level BIST passed 6 of 6 steps and its
-stuck-cell run 3 of 3.
-
-With the pending rows brought to run 30 (commit 1e582c1), the command ran
-twice more on the same build, one after the other:
-
-| run | verdict | checks |
-|---|---|---|
-| `signoff run signoff/im2c.toml --record -j 6`, 18:33 to 19:15 | **SIGNOFF OPEN** | 24 passed; open: routing, antenna, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record (the figures went to `runs/signoff.csv`) |
-| `signoff run signoff/im2c.toml --release -j 8 --out build/signoff-work/release`, 19:16 to 19:40 | **SIGNOFF FAIL** | 25 passed, the record check included (its figures lie within 2% of `runs/signoff.csv`); failed: routing, antenna, lvs, slack, electrical, since the release bars admit no open item |
-
-The checks that passed are lock, design, size, bench, coverage, mutants,
-placement, structure, grid, equiv, crossings, macros, parasitics, corners,
-exceptions, constrained, sdc, power, ir, rtl, gatesim, drc, clocks and
-goals. Release 1.0 is therefore not made.
-
+SIGNOFF_RUNS
 
 The cell count is about twice the 32,000-cell estimate, mostly because
 flops and multipliers in this kit are larger than the estimate assumed.
@@ -144,13 +113,14 @@ sign-off and is not part of this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state reset check, register port across a core reset, sign-off on the sources (design, bench, mutants, coverage), the testbench at 10 and 12 taps, the flow to global placement, early sign-off on it, and the floorplan and scan rules |
+| `make ci` | the test command: model self-test, four-state reset check, read-select multicycle check, register port across a core reset, sign-off on the sources (design, bench, mutants, coverage), the testbench at 10 and 12 taps, the flow to global placement, early sign-off on it, and the floorplan and scan rules |
+| `tests/multicycle/run.sh` | every unit word read through the port in Icarus, checking at each read that the register bank's read select stood for the three edges before it (the two-cycle paths of `constraints/read_select.sdc`); a run that moves the select mid-read must fail |
 | `make check-port` | the register port held through a core reset, with the core synchronizer a cycle late, over 675 clock ratios, phases and release times (10 to 20 ns of `reg_clk`). `make check-port-bad` runs a port that counts edges after the reset, which must hang |
 | `tests/run_bench.sh` | the twelve testbench runs in Verilator, about 3 s |
 | `make check-taps` | `power_virus`, `cancel` and `registers` with `TAPS` at 10 and 12, about a minute (runs/taps_10_12.rst). `make check-taps-bad` must fail it on a 15-cycle spacing limit |
 | `make check-gls FINAL=folder` | memory BIST on the routed netlist in a flow folder, without delays and with the routed delays of the slow and fast corners, about an hour with the three Icarus steps side by side (runs/gls_bist.rst). `make check-gls-bad` holds one SRAM cell stuck and must fail group 2 alone |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
-| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the routed database, or the ECO stage's with `ECO=1`. A fresh build to the GDS took 82 minutes at `THREADS=8` without the ECO stage (run 30) |
+| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the routed database, or the ECO stage's with `ECO=1`. A fresh build to the GDS took 82 minutes at `THREADS=8` without the ECO stage in run 30, and about 120 in run 33 with its diode pass on the detailed routes |
 | `make check-eco-bad` | the ECO stage's before-and-after check on worse figures, which must fail it |
 | `make check-crossings` | nets across macro rows A and B on the detailed placement, limit 160. `make check-crossings-bad` must fail at a limit of 20 |
 | `make congestion-map` | the congested global-route cells over the macros, `runs/im2c_congestion.png`; it fails when global routing left no congestion report |
@@ -172,7 +142,7 @@ sign-off and is not part of this repository.
 | `rtl/` | the RTL, one module per file |
 | `model/` | the bit-exact Python model and the vector generator |
 | `tb/`, `tests/` | the testbench, vectors, model self-test, four-state check |
-| `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
+| `constraints/` | SDC for the modes `func`, `shift` and `mbist`, and the read-select multicycle that the sign-off adds to `func` and `mbist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table, run records and the layout picture |
