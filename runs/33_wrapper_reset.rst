@@ -157,3 +157,43 @@ endpoints (``g_rx[0].u_rx.u_lms.coef_rd_data[22]_reg`` to
 ``u_reg.unit_word[22]_reg``), the coefficient words themselves across the
 die, and passed exceptions, sdc and constrained. The flow does not read
 that file, so its own figures still time the select paths in one cycle.
+
+With the pending rows brought to run 33 (commit 3482291), ``signoff run
+signoff/im2c.toml --record -j 6`` ran on the same build from a clone of
+commit 6c011fe with run 33's build folder, from 00:25 to 01:21 on
+2026-12-22, and ended **SIGNOFF OPEN** with 26 checks passed and routing,
+lvs and slack open. Its 16 figures went to ``runs/signoff.csv``.
+
+After it, ``signoff run signoff/im2c.toml --release -j 8`` from the same
+clone at commit 3482291 ended **SIGNOFF FAIL** with 27 checks passed, the
+record check among them, and failed routing, lvs and slack (01:21 to 01:53).
+Antenna and electrical, open in run 30, now pass.
+
+Next steps
+----------
+
+* The short at the accumulator SRAM's edge: make the global router see no
+  Metal4 in the cell rows that straddle a macro's top or bottom edge, for
+  instance by extending the obstruction over each macro to the next
+  7.2 um cell boundary above and below it, so that no guide drops to
+  Metal4 beside the pins. A trial of that on run 33's antenna database was
+  started and stopped before its detailed route ended, to leave the
+  machine to the sign-off runs; it was not judged.
+* The coefficient read into ``u_reg.unit_word`` (-0.120 ns at 3
+  endpoints): a register stage on the way, or the AND of each source in
+  the unit that owns it, so that only the OR crosses the die.
+* The own clock rule (1.09 ns skew, 3.15 ns insertion): the tree is built
+  on wire estimates with a third to a fifth of the extracted clock-wire
+  resistance.
+* Write the read-select multicycle into the views' SDC of func and mbist.
+
+What was not checked
+--------------------
+
+* The 148 nets across rows A and B were not broken down by net, so the
+  rise from 98 is not explained.
+* The diode trial on run 30 and the obstruction trial on run 33 ran
+  outside the flow, on scratch copies, and are described from their logs.
+* The flow's own timing (``6_finish.log``) does not read
+  ``constraints/read_select.sdc``, so its -0.198 ns is the select path's
+  one-cycle figure.

@@ -33,8 +33,9 @@ stopped before global routing, the clone was brought to commit 0c62e63, and
 make went on from global routing. No input of the earlier stages changed
 between the two, so the build is the one that commit 0c62e63 gives. The
 commits after it add the read-select multicycle (`constraints/read_select.sdc`,
-read by the sign-off only, with its bench), `signoff/pending`, `runs/` and
-documents; none of them is an input of a flow stage.
+read by the sign-off only, with its bench in `make signoff` and CI),
+`signoff/pending`, `runs/` and documents; none of them is an input of a
+flow stage.
 
 What is closed since run 30:
 
@@ -98,7 +99,29 @@ The figures below come from run 33 unless their source names another run.
 
 ### Sign-off runs of run 33
 
-SIGNOFF_RUNS
+`make THREADS=8 SIGNOFF_JOBS=6 signoff` ran in the fresh clone: synthesis
+at 21:31 on 2026-12-21, the GDS at 23:34, and the sign-off command, the
+gate-level BIST and the own checks side by side until 01:04 on 2026-12-22,
+on a machine shared with other runs. Its sign-off command (`-j 6`) ended
+SIGNOFF FAIL on run 30's pending rows: the antenna and electrical rows had
+nothing left under them, and the record check found run 30's figures. Its
+own checks passed except `check-clock` (the routed skew and insertion
+above). The gate-level BIST passed 6 of 6 steps and its stuck-cell run 3
+of 3.
+
+With the pending rows brought to run 33 and the read-select multicycle
+(commit 6c011fe), the command ran twice more on the same build, one after
+the other, from a clone of that commit whose build folder was run 33's:
+
+| run | verdict | checks |
+|---|---|---|
+| `signoff run signoff/im2c.toml --record -j 6`, 00:25 to 01:21 | **SIGNOFF OPEN** | 26 passed; open: routing, lvs, slack; not applicable: frozen, rebuilt, levels, faults, record (the figures went to `runs/signoff.csv`) |
+| `signoff run signoff/im2c.toml --release -j 8`, 01:21 to 01:53 | **SIGNOFF FAIL** | 27 passed, the record check included (18 of 18 items against `runs/signoff.csv`); failed: routing, lvs, slack, since the release bars admit no open item |
+
+The checks that passed are lock, design, size, bench, coverage, mutants,
+placement, structure, antenna, crossings, grid, equiv, parasitics,
+electrical, corners, macros, power, exceptions, constrained, clocks, sdc,
+gatesim, ir, rtl, drc, goals and record. Release 1.0 is therefore not made.
 
 The cell count is about twice the 32,000-cell estimate, mostly because
 flops and multipliers in this kit are larger than the estimate assumed.
