@@ -109,9 +109,11 @@ own checks passed except `check-clock` (the routed skew and insertion
 above). The gate-level BIST passed 6 of 6 steps and its stuck-cell run 3
 of 3.
 
-With the pending rows brought to run 33 and the read-select multicycle
-(commit 6c011fe), the command ran twice more on the same build, one after
-the other, from a clone of that commit whose build folder was run 33's:
+With the read-select multicycle (commit 6c011fe) and the pending rows
+brought to run 33 (commit 3482291), the command ran twice more on the same
+build, one after the other, from a clone whose build folder was run 33's:
+the record run at commit 6c011fe with those pending rows in place, the
+release run at commit 3482291.
 
 | run | verdict | checks |
 |---|---|---|
