@@ -172,13 +172,16 @@ Antenna and electrical, open in run 30, now pass.
 Next steps
 ----------
 
-* The short at the accumulator SRAM's edge: make the global router see no
-  Metal4 in the cell rows that straddle a macro's top or bottom edge, for
-  instance by extending the obstruction over each macro to the next
-  7.2 um cell boundary above and below it, so that no guide drops to
-  Metal4 beside the pins. A trial of that on run 33's antenna database was
-  started and stopped before its detailed route ended, to leave the
-  machine to the sign-off runs; it was not judged.
+* The short at the accumulator SRAM's edge. A trial on run 33's antenna
+  database (outside the flow, 6 threads, from 01:11 on 2026-12-22) put the
+  Metal4 obstruction over each whole macro and extended it up and down to
+  the next 7.2 um cell boundary, routed globally again (no overflow) and
+  in detail. It was worse: 553 violations after the fourth pass against
+  run 33's 96, and 168 after the seventh against 4, of them 167 Metal5
+  shorts, not traced. It was stopped there and is not adopted. The next
+  try should read those Metal5 shorts first, or keep the guides of nets
+  that cross a macro row off its edge rows by a rule of the global router
+  rather than by blocking Metal4.
 * The coefficient read into ``u_reg.unit_word`` (-0.120 ns at 3
   endpoints): a register stage on the way, or the AND of each source in
   the unit that owns it, so that only the OR crosses the die.
@@ -193,7 +196,8 @@ What was not checked
 * The 148 nets across rows A and B were not broken down by net, so the
   rise from 98 is not explained.
 * The diode trial on run 30 and the obstruction trial on run 33 ran
-  outside the flow, on scratch copies, and are described from their logs.
+  outside the flow, on scratch copies, and are described from their logs;
+  the second was stopped after seven of its twenty passes.
 * The flow's own timing (``6_finish.log``) does not read
   ``constraints/read_select.sdc``, so its -0.198 ns is the select path's
   one-cycle figure.
