@@ -231,6 +231,23 @@ puts [format "  scaled by %.3f: T %.1f, M %.1f, R %.1f um (local density %.1f%%)
 set y_c [expr {$y0 + [snap_up [expr {$band_r + $halo}] $row_height]}]
 set c_top [expr {$y_c + $c_height}]
 set y_b [expr {$y0 + [snap_up [expr {$c_top - $y0 + $halo + $band_m + $halo}] $row_height]}]
+# Row C's SRAMs are mirrored, so their pins lie on its top edge. Lower the row, a row height at a
+# time, until that edge lies at most ROW_C_EDGE_UM above a boundary of the global router's cells
+# (GRT_CELL_UM, from the die origin). Where the edge cut a cell near its middle, as at 4.13 um in
+# runs 30 and 33, the router led a net along the cell row and dropped it onto the SRAM's Metal4
+# supply straps inside the edge. The row's bottom edge then lies near a boundary too.
+set gcell $::env(GRT_CELL_UM)
+set lowered 0
+while {[expr {fmod($c_top + 1e-6, $gcell)}] > $::env(ROW_C_EDGE_UM)} {
+  set y_c [expr {$y_c - $row_height}]
+  set c_top [expr {$y_c + $c_height}]
+  incr lowered
+  if {$lowered > round($gcell / $row_height) + 1 || $y_c - $halo < $y0} {
+    error "row C finds no place with its top edge near a global-route cell boundary"
+  }
+}
+puts [format "  row C lowered by %d rows: top edge %.2f um, %.2f um above a %.1f um global-route cell boundary" \
+  $lowered $c_top [expr {fmod($c_top + 1e-6, $gcell)}] $gcell]
 # Leave a row between rows B and A. Their mirrored macro tops meet there, and abutted they
 # break the kit's Metal2 and NWell spacing rules (M2.b, NW.b1), which need 1.8 um.
 set y_a [expr {$y_b + [snap_up [expr {[height_of [lindex $row_b 0]] + 1.8}] $row_height]}]
