@@ -319,7 +319,7 @@ ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_
                    ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
                    ANTENNA_ITERATIONS ANTENNA_DRT_PASSES ANTENNA_MARGIN MACRO_M4_INSET
 ANTENNA_SETTINGS := MACROS ROUTE_THREADS ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN
-ECO_SETTINGS    := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ROUTE_END_ITER \
+ECO_SETTINGS    := EXCEPTION_SDC MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ROUTE_END_ITER \
                    GRT_ALLOW_CONGESTION SETUP_PASSES HOLD_MARGIN ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN \
                    RCX_RULES RC_SLOW_SCALE RC_FAST_SCALE
 FINISH_SETTINGS := MACROS FILL_CELLS RCX_RULES ECO
@@ -342,6 +342,8 @@ ECO_DB    := $(BUILD)/5_3_eco.odb
 # check rejects, so finishing takes the routed database until those shorts are mended at their
 # cause (runs/29_passages.rst).
 ECO       ?= 0
+# Exceptions of the functional mode that the sign-off reads beside its SDC (signoff/im2c.toml)
+EXCEPTION_SDC := constraints/read_select.sdc
 FINISH_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 FINAL_DB  := $(BUILD)/6_final.odb
 FINAL_DEF := $(BUILD)/6_final.def
@@ -372,7 +374,7 @@ $(STAMPS)/route: FORCE | $(ANTENNA_DB)
 
 $(STAMPS)/eco: FORCE | $(ROUTE_DB)
 	$(call stamp,flow/eco.tcl flow/eco_check.tcl flow/extract.tcl flow/corner_rc.tcl flow/names.tcl flow/regions.tcl \
-	  flow/repair_holds.tcl $(SDC) \
+	  flow/repair_holds.tcl $(SDC) $(EXCEPTION_SDC) \
 	  $(ROUTE_DB) $(REPORTS)/route_drc.rpt $(RCX_RULES),$(ECO_SETTINGS))
 
 $(STAMPS)/finish: FORCE | $(FINISH_DB)
@@ -650,10 +652,15 @@ $(VIEW_LAYOUT) &: $(FINAL_DB) flow/views.tcl
 # The mbist constraints read the functional ones
 $(VIEWS)/$(TOP)_mbist.sdc: constraints/func.sdc
 
-$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl
+# Exceptions that the sign-off reads beside each mode's SDC (signoff/im2c.toml)
+MODE_EXCEPTIONS_func  := $(EXCEPTION_SDC)
+MODE_EXCEPTIONS_mbist := $(EXCEPTION_SDC)
+MODE_EXCEPTIONS_shift :=
+
+$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(EXCEPTION_SDC)
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "== SDC of $* mode"
-	@$(VIEW_ENV) VIEW_STEP=sdc MODE=$* MODE_SDC=$< OUTPUT_SDC=$@ \
+	@$(VIEW_ENV) VIEW_STEP=sdc MODE=$* MODE_SDC=$< MODE_EXCEPTIONS="$(MODE_EXCEPTIONS_$*)" OUTPUT_SDC=$@ \
 	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_sdc_$*.log
 
 # Timing models come from the functional SDC without its driving cells, which would otherwise
@@ -740,10 +747,9 @@ SDC_CHECK_ENV = INPUT_DB=$(FINAL_DB) INPUT_SPEF=$(FINAL_SPEF) MACROS="$(MACROS)"
 check-view-sdc: $(VIEW_SDC) $(FINAL_SPEF)
 	@mkdir -p $(LOGS)
 	@echo "== written SDC against the project's SDC, mode by mode"
-	@for mode in $(VIEW_MODES); do \
-	  $(SDC_CHECK_ENV) tests/views/check_sdc.sh $$mode constraints/$$mode.sdc $(VIEWS)/$(TOP)_$$mode.sdc \
-	    $(VIEW_CHECKS)/sdc || exit 1; \
-	done 2>&1 | tee $(LOGS)/check_view_sdc.log
+	@{ $(foreach mode,$(VIEW_MODES),MODE_EXCEPTIONS="$(MODE_EXCEPTIONS_$(mode))" $(SDC_CHECK_ENV) \
+	  tests/views/check_sdc.sh $(mode) constraints/$(mode).sdc $(VIEWS)/$(TOP)_$(mode).sdc $(VIEW_CHECKS)/sdc && ) \
+	  true; } 2>&1 | tee $(LOGS)/check_view_sdc.log
 
 check-view-sdc-bad: $(FINAL_DB) $(FINAL_SPEF)
 	@mkdir -p $(LOGS)

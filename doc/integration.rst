@@ -67,12 +67,14 @@ Note the following when you time the block through its model:
   ``im2c_shift.sdc``.
 - The model holds no power data. Take power from the power-virus activity
   and the IR maps.
-- If you time the block flat, on its netlist, add the two multicycle paths
-  of ``constraints/read_select.sdc`` to modes func and mbist: the register
-  bank's read select into its unit-word register has two cycles. The
-  written ``im2c_func.sdc`` and ``im2c_mbist.sdc`` do not carry them yet,
-  and without them 11 endpoints of ``u_reg.unit_word`` read about
-  -0.74 ns at the slow corner (run 33).
+- If you time the block flat, on its netlist, keep the two multicycle paths
+  of modes func and mbist: the register bank's read select into its
+  unit-word register has two cycles (``constraints/read_select.sdc``,
+  checked at every port read by ``tests/multicycle/run.sh``). The written
+  ``im2c_func.sdc`` and ``im2c_mbist.sdc`` carry them, and ``make
+  check-views`` times the project's SDC with that file beside it against
+  the written one. Without them, 11 endpoints of ``u_reg.unit_word`` read
+  about -0.74 ns at the slow corner (run 33).
 
 The abstract is the same at every corner. It contains every signal pin
 where the floorplan placed it (Metal2 on the north and south edges, Metal4

@@ -28,6 +28,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# The sign-off's exceptions of the functional mode (the read-select multicycle, whose proof is
+# tests/multicycle), so that repair does not chase paths that the sign-off times over two cycles
+foreach sdc $::env(EXCEPTION_SDC) {
+  read_sdc $sdc
+}
 
 # Leave the scan enable free, as at global route, so that shift paths keep their hold repair.
 # Its setup is judged in shift mode at 40 ns, not at the core period here.
@@ -101,8 +106,26 @@ if {![file exists $report]} {
   error "no router report $report to count violations in"
 }
 set stream [open $report]
-set violations [regexp -all -line {^violation type} [read $stream]]
+set text [read $stream]
 close $stream
+set violations [regexp -all -line {^violation type} $text]
+
+# Signal nets that the router's violations name. Each is taken off and routed again, globally and
+# in detail, around the layout as it now stands.
+set shorted_nets {}
+foreach {all names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+  foreach {all name} [regexp -all -inline {net:(\S+)} $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the router's report names net $name, which the database does not have"
+    }
+    if {![$net isSpecial] && [lsearch -exact $shorted_nets $net] < 0} {
+      lappend shorted_nets $net
+    }
+  }
+}
+puts "Signal nets in the router's violations: [llength $shorted_nets]\
+  ([join [lmap net $shorted_nets {$net getName}] {, }])"
 read_parasitics $::env(INPUT_SPEF)
 check_antennas -report_file $::env(REPORT_DIR)/antenna_eco_before.rpt
 set before [measure $violations [ant::antenna_violation_count]]
@@ -222,6 +245,16 @@ foreach net [$block getNets] {
   if {[dict exists $touched $name] || ![dict exists $nets $name] || [dict get $nets $name] ne [pin_key $net]} {
     lappend changed_nets $net
   }
+}
+# The nets in the router's violations are routed again too. Taking a pin off and putting it back
+# has the global router, which follows pin changes, route each of them afresh.
+foreach net $shorted_nets {
+  if {[lsearch -exact $changed_nets $net] < 0} {
+    lappend changed_nets $net
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
 }
 set removed_cells [llength [lmap name [dict keys $cells] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
 puts "Repair changed [llength $changed_cells] cells and [llength $changed_nets] nets,\

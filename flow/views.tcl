@@ -58,6 +58,9 @@ switch $::env(VIEW_STEP) {
 
     set ::clock_tree_built 1
     read_sdc $::env(MODE_SDC)
+    foreach sdc $::env(MODE_EXCEPTIONS) {
+      read_sdc $sdc
+    }
     write_sdc -no_timestamp -digits 4 $::env(OUTPUT_SDC).raw
 
     # Title the written file
@@ -66,7 +69,8 @@ switch $::env(VIEW_STEP) {
     close $stream
     set stream [open $::env(OUTPUT_SDC) w]
     puts $stream "# IM2 canceller, $::env(MODE) mode, on the routed database"
-    puts $stream "# Written by flow/views.tcl from $::env(MODE_SDC), with every clock propagated. Each port budget"
+    puts $stream "# Written by flow/views.tcl from [join [concat $::env(MODE_SDC) $::env(MODE_EXCEPTIONS)] { and }],\
+      with every clock propagated. Each port budget"
     puts $stream "# counts from the clock pin of the register nearest the mean clock arrival at the slow, typical"
     puts $stream "# and fast corners (-reference_pin)."
     puts -nonewline $stream $body

@@ -2,7 +2,8 @@
 # Written SDC of one mode against the project's SDC
 #
 # Usage: tests/views/check_sdc.sh MODE PROJECT_SDC WRITTEN_SDC OUT_DIR
-#        (INPUT_DB, INPUT_SPEF, MACROS and CORNER in the environment)
+#        (INPUT_DB, INPUT_SPEF, MACROS and CORNER in the environment, and MODE_EXCEPTIONS, the
+#        files of exceptions that the sign-off reads beside PROJECT_SDC, if any)
 
 set -u
 mode=$1
@@ -32,13 +33,14 @@ echo "$mode: $written sources no file and holds plain numbers"
 # Time the routed design under each SDC, one session each
 for side in project written; do
   sdc=$project
-  [ $side = written ] && sdc=$written
+  exceptions=${MODE_EXCEPTIONS:-}
+  [ $side = written ] && sdc=$written && exceptions=
   start=$(date +%s)
-  CHECK_SDC=$sdc openroad -no_init -no_splash -threads "$threads" -exit tests/views/slacks.tcl \
+  CHECK_SDC=$sdc CHECK_EXCEPTIONS=$exceptions openroad -no_init -no_splash -threads "$threads" -exit tests/views/slacks.tcl \
     > "$out/$mode.$side.log" 2>&1 || fail "timing under $sdc stopped, see $out/$mode.$side.log"
   grep '^SLACK ' "$out/$mode.$side.log" > "$out/$mode.$side.slacks"
   [ "$(wc -l < "$out/$mode.$side.slacks")" -eq 8 ] || fail "no slacks under $sdc, see $out/$mode.$side.log"
-  echo "$mode: timed under $sdc at the $CORNER corner in $(( $(date +%s) - start )) s"
+  echo "$mode: timed under $sdc${exceptions:+ and $exceptions} at the $CORNER corner in $(( $(date +%s) - start )) s"
 done
 
 # Compare figure by figure

@@ -24,6 +24,10 @@ read_spef $::env(INPUT_SPEF)
 # Read the constraints as the routed design is timed
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+# The exceptions that the sign-off reads beside the mode's SDC, on the project's side only
+foreach sdc [expr {[info exists ::env(CHECK_EXCEPTIONS)] ? $::env(CHECK_EXCEPTIONS) : ""}] {
+  read_sdc $sdc
+}
 
 # Report the worst slacks, overall and on port paths
 proc port_slack {side args} {
