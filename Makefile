@@ -562,6 +562,9 @@ check-port-bad:
 # the IR maps that the views take, so it comes before them. Every step runs, each line's log is
 # printed when it ends, and the target fails at the end when any step failed, naming each.
 SIGNOFF_JOBS   ?= $(THREADS)
+# The sign-off writes its figures to runs/signoff.csv (signoff run --record); SIGNOFF_RECORD= leaves
+# them out
+SIGNOFF_RECORD ?= --record
 SIGNOFF_CHECKS := check-floorplan check-crossings check-crossings-bad check-scan check-scan-bad \
   check-clock check-clock-bad check-stacks check-stacks-bad check-ir check-ir-bad check-power \
   check-port check-port-bad views check-views
@@ -571,7 +574,7 @@ signoff: $(FINAL_GDS)
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	echo "make signoff: sign-off command, gate-level BIST and own checks side by side"; \
-	signoff run signoff/im2c.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_command.log 2>&1 & command=$$!; \
+	signoff run signoff/im2c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOGS)/signoff_command.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory check-gls > $(LOGS)/signoff_gls.log 2>&1 & gls=$$!; \
 	$(MAKE) --no-print-directory check-gls-bad GLS_LOGS=build/gls_bad GLS_BUILD=build/gls_bad \
 	  > $(LOGS)/signoff_gls_bad.log 2>&1 & gls_bad=$$!; \
