@@ -204,11 +204,25 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_SIGNAL_LAYER) 0.15
 # every change
 source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] repair_holds.tcl]
+#
+# Each step runs only when its own figures miss. On run 33, design repair answered four fanout
+# violations that the resizer counts on nets under case analysis (the own count found none) with
+# chains of buf_1 and buf_2, and they missed setup by 0.22 ns on the register port's read path.
+# Hold repair keeps no margin beyond the SDC's here, since it times extracted routes: with the
+# flow's 0.05 ns it added 25 hold buffers on run 33 for one endpoint at -0.005 ns.
 global_route -start_incremental
 set held [release_for_repair $block]
+set needed [dict create \
+  design [expr {[dict get $before slew] + [dict get $before cap] + [dict get $before fanout] > 0}] \
+  setup [expr {min([dict get $before setup_wns_slow], [dict get $before setup_wns_fast]) < 0}] \
+  hold [expr {min([dict get $before hold_wns_slow], [dict get $before hold_wns_fast]) < 0}]]
 foreach {step command} [list design [list repair_design_around_fixed $held] \
     setup [list repair_timing -setup -max_passes $::env(SETUP_PASSES) -skip_buffer_removal -verbose] \
-    hold [list repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose]] {
+    hold [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose]] {
+  if {![dict get $needed $step]} {
+    puts "ECO: no $step repair, since nothing misses it"
+    continue
+  }
   if {[catch $command message]} {
     puts "REPAIR STOPPED: $step repair in the ECO ended early: $message"
   }
@@ -338,11 +352,15 @@ puts $stream "nets 0 [llength $changed_nets]"
 puts $stream "seconds 0 [expr {[clock seconds] - $start}]"
 close $stream
 puts "ECO record, $::env(INPUT_DB) to $::env(OUTPUT_DB)"
+# A layout that fails the check is kept for reading, and the routed database goes on in its place
 if {[catch {exec tclsh [file join [file dirname [info script]] eco_check.tcl] $figures_file} verdict]} {
   puts $verdict
   set rejected [file rootname $::env(OUTPUT_DB)]_rejected.odb
   file rename -force $unchecked $rejected
-  error "the ECO failed its check, and its layout is kept as $rejected"
+  file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  puts "ECO REJECTED: it failed its check. Its layout is kept as $rejected, and\
+    $::env(INPUT_DB) is copied through to $::env(OUTPUT_DB)."
+  exit
 }
 puts $verdict
 file rename -force $unchecked $::env(OUTPUT_DB)
