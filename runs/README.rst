@@ -55,6 +55,7 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 31     66,823    routed, GDS                 -0.450     -10.481    -0.001    0          2      2,014,064
 32     66,823    routed, GDS                 -0.685     -15.296    -0.026    0          4      2,022,911
 33     66,416    routed, GDS, sign-off       -0.198     -0.198     -0.016    0          8      2,026,482
+34     66,416    routed, GDS, sign-off       -0.434     -1.167     -0.031    0          0      2,018,778
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -83,6 +84,9 @@ no overflow at global routing, run 31 is its placement with another
 clock wire estimate for the tree, and run 32 its tree with a setup margin
 at global route. Run 33, a fresh build, has the wrapper reset stages and the
 one-hot unit read; its router violations are counted after its diode pass.
+Run 34, a fresh build, has row C lowered onto the global-route grid; its
+timing, like run 33's, is the flow's own OpenRCX timing without the
+read-select multicycle.
 Area is the design area, macros
 included (730,262 um2 of it), where it was recorded.
 
@@ -102,8 +106,9 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``26_clock_leaves.rst`` (run 26b), ``27_crossings.rst``, ``27_eco.rst``
 (the ECO stage tried on run 27), ``28_wire_estimates.rst`` and
 ``29_passages.rst`` (runs 29a, 29b and 29, with the ECO stage on run 29),
-``30_channel.rst`` (run 30, its ECO stage, and runs 31 and 32) and
-``33_wrapper_reset.rst`` (run 33).
+``30_channel.rst`` (run 30, its ECO stage, and runs 31 and 32),
+``33_wrapper_reset.rst`` (run 33) and ``34_row_c_edge.rst`` (run 34, with
+the ECO stage on runs 33 and 34).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
@@ -117,7 +122,7 @@ the routed delays of both corners, is in ``gls_bist.rst``, and the testbench at 
 Placement picture
 -----------------
 
-``im2c_placed.png`` shows the placement density of the last run (run 30),
+``im2c_placed.png`` shows the placement density of the last run (run 34),
 with the power grid hidden. Rows A and B are the upper macro row, row C the
 lower. ``im2c_routed.png`` shows its routed layout without supplies and fill
 cells (``make picture``).
