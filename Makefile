@@ -476,7 +476,8 @@ check-ir: $(FINAL_DB)
 check-ir-bad: $(FINAL_DB)
 	@mkdir -p $(LOGS)
 	@echo "== static IR drop at ten times the target power, which must fail"
-	@if tests/ir/run.sh --settings tests/cases/ir_bad.settings $< 2>&1 | tee $(LOGS)/check_ir_bad.log; then \
+	@if IR_SOLVE_OUT=build/ir/bad tests/ir/run.sh --settings tests/cases/ir_bad.settings $< 2>&1 | \
+	  tee $(LOGS)/check_ir_bad.log; then \
 	  echo "the tenfold power passed"; exit 1; \
 	fi
 	@grep -q "^FAIL  V[DS][DS]: worst drop" $(LOGS)/check_ir_bad.log || { echo "the check stopped before judging"; exit 1; }

@@ -1,10 +1,41 @@
 Static IR drop at 1.25 times the power-virus power
 ==================================================
 
-Run 33, the fresh build
+Run 34, the fresh build
 -----------------------
 
 .. image:: ir_map.png
+
+On run 34 the own check ran inside ``make signoff`` at commit 6d3ca71
+(``make check-ir``, power timed on the routed database with its
+``6_final.spef``, on a machine shared with the sign-off command and the
+gate-level BIST). It passes both rails:
+
+====  ==========  ==================  ==================================================
+rail  power set   worst drop          worst terminal
+====  ==========  ==================  ==================================================
+VDD   198.36 mW   7.42 mV, 0.619%     ``clkbuf_3_2_0_g_tx[0].u_tx.gclk_back/VDD`` at
+                                      (739.4, 737.6) um
+VSS   198.36 mW   7.59 mV, 0.632%     ``FILLER_187_1450/VSS`` at (716.6, 733.3) um
+====  ==========  ==================  ==================================================
+
+Both worst points lie in the T band over row A, near its west end. The
+grid is the one of run 28. Row C moved down by one row (3.78 um), and the
+figures stayed within 0.01 points of run 33's.
+
+``make check-ir-bad`` ran next, at ten times the target, and wrote its
+solution and maps into the same folder, ``build/ir``, which the views take.
+The map in ``runs/ir_map.png`` until this run, titled run 33's, was that
+tenfold map (6.22% and 6.23%), and so were the IR maps of the views of
+runs 30 and 33. On run 34 the own check was run again by hand after the
+failing case, before the views were written (same figures, 214 s, the
+power taken from the check's cache), and ``runs/ir_map.png`` and the views
+hold the map at 1.25 times. ``tests/ir/run.sh`` now writes the solution
+and maps of a run to ``IR_SOLVE_OUT`` when it is given, and ``make
+check-ir-bad`` gives ``build/ir/bad``.
+
+Run 33, the fresh build
+-----------------------
 
 On run 33 the own check ran inside ``make signoff`` at commit 0c62e63
 (``make check-ir``, power timed on the routed database with its
@@ -19,8 +50,8 @@ VDD   198.94 mW   7.47 mV, 0.622%     ``FILLER_186_1926/VDD`` at (945.1, 729.5) 
 VSS   198.94 mW   7.48 mV, 0.623%     ``FILLER_56_1278/VSS`` at (633.8, 234.4) um
 ====  ==========  ==================  ==================================================
 
-The grid is the one of run 28, and ``runs/ir_map.png`` is now run 33's map.
-The VDD point lies in the T band over row A, as in run 30; the VSS point
+The grid is the one of run 28. The map committed as run 33's was the
+tenfold map of the failing case (see run 34). The VDD point lies in the T band over row A, as in run 30; the VSS point
 lies in the M band above row C. The maps were not compared point by point
 with run 30's.
 

@@ -184,7 +184,9 @@ close $listing
 set total 0.0
 set timer_macros 0.0
 set counted_macros 0.0
-set listing [open $out/instance_power.txt]
+# The instance power comes from the power step's folder, which the grid step may share
+set power_dir [expr {[info exists ::env(IR_POWER_DIR)] ? $::env(IR_POWER_DIR) : $out}]
+set listing [open $power_dir/instance_power.txt]
 foreach line [split [read $listing] "\n"] {
   if {$line eq ""} {
     continue

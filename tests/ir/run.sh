@@ -142,11 +142,16 @@ if [ "$(cat $out/instance_power.key 2>/dev/null)" != "$db_sum $spef_sum $vcd_key
 fi
 grep -E '^(WIRES|POWER) ' $out/power.log
 
-# Solve both rails
+# Solve both rails. The solution and its maps go to IR_SOLVE_OUT when given, so that a run at
+# other settings (the failing case of make check-ir-bad) leaves the maps of build/ir, which the
+# views take, as they were. It overwrote them with its tenfold maps up to run 33.
+power_out=$out
+out=${IR_SOLVE_OUT:-$out}
+mkdir -p $out
 echo "ir: solving the grid"
 rm -f $out/grid.log $out/sources* $out/voltage_*.csv $out/map.log $out/ir_map*.png
-IR_STEP=grid IR_DB=$db IR_OUT=$out IR_SCALE=$scale IR_NOMINAL=$nominal IR_TAPS=$taps \
-  IR_MACRO_POWER=$out/macro_power.log \
+IR_STEP=grid IR_DB=$db IR_OUT=$out IR_POWER_DIR=$power_out IR_SCALE=$scale IR_NOMINAL=$nominal IR_TAPS=$taps \
+  IR_MACRO_POWER=$power_out/macro_power.log \
   openroad -no_init -no_splash -threads $threads -exit tests/ir/ir_drop.tcl > $out/grid.log 2>&1
 grep -E "^(OPEN|TAPS|PINS|SCALED) " $out/grid.log
 grep -q '^SCALED ' $out/grid.log || abort "the power was not set, see $out/grid.log"
