@@ -2,13 +2,14 @@ Run 34: row C on the global-route grid
 =======================================
 
 Run 34 was built from an empty build folder in a fresh clone by ``make
-THREADS=8 route`` at commit 726bafd, from 02:43 on 2026-12-22, and then by
-``make THREADS=8 SIGNOFF_JOBS=6 signoff`` at commit @SIGNOFF_COMMIT@ from the
-same build folder. The commits between change no input of the stages up to
-detailed routing (make reran none of them): they add the read-select
-multicycle to the views' SDC and the ECO stage, which stays off
-(``ECO=0``), and make the sign-off command of ``make signoff`` write its
-figures (``--record``).
+THREADS=8 route`` at commit 726bafd, from 02:43 on 2026-12-22 (detailed
+routing done at 04:43), then in the same build folder by ``make THREADS=8
+gds`` at commit 0334bdd (GDS at 04:48) and ``make THREADS=8 SIGNOFF_JOBS=6
+signoff`` at commit 6d3ca71 (from 04:56). The commits between change no
+input of the stages up to detailed routing (make reran none of them): they
+add the read-select multicycle to the views' SDC and the ECO stage's rules,
+which stays off (``ECO=0``), make the sign-off command of ``make signoff``
+write its figures (``--record``), and bring the pending rows to run 34.
 
 It answers the one router short that run 33 left: ``_09444_`` on a supply
 strap of the correlator's accumulator SRAM, 2.7 um inside row C's pin edge.
@@ -76,4 +77,128 @@ check fails; it stays off in the flow.
 Results
 -------
 
-@RESULTS@
+=================================================  ==================  ==================
+figure                                             run 33              run 34
+=================================================  ==================  ==================
+cells in synthesis                                 66,416              66,416
+nets across rows A and B (limit 160)               148                 132
+clock insertion / skew, flow estimate              2.602 / 0.285 ns    2.591 / 0.356 ns
+global route, congested cells before repair        0 (133 s)           0 (133 s)
+setup / hold slow / hold fast at global route,     -0.017 / +0.163 /   -0.193 / +0.149 /
+after repair                                       +0.041 ns           +0.043 ns
+slew / capacitance pins after repair at global     0 / 0               0 / 0
+route
+global route with repair, time                     30 min              23 min
+antenna violations at global route, repaired       122 to 0            135 to 0
+detailed-router violations                         4 after pass 7 to   0 after pass 6
+                                                   20                  (39 min)
+antenna violations after detailed routing          17, then 0 after    24, then 1 after
+                                                   one diode pass      the first diode
+                                                   (8 router           pass (84 diodes)
+                                                   violations on one   and 0 after the
+                                                   net)                second (1 diode);
+                                                                       0 router
+                                                                       violations after
+                                                                       each
+OpenRCX setup / hold slow / hold fast              -0.198 / +0.046 /   -0.434 / +0.099 /
+                                                   -0.016 ns           -0.031 ns
+design area, macros included                       2,026,482 um2       2,018,778 um2
+hold buffers (``make check-clock``)                0.84%, 668 cells    0.59%, 463 cells
+``make check-clock``, routed, skew / insertion     1.09 / 3.15 ns      0.99 / 2.94 ns
+=================================================  ==================  ==================
+
+The flow's own timing at global route and after extraction times the
+read-select paths in one cycle (the flow reads ``constraints/func.sdc``
+only), so its worst paths are those; the sign-off times them over two.
+The worst path at global route was ``g_rx[0].u_rx.u_cancel.error_sign_q[0]``.
+
+The crossings fell from 148 to 132; by driver, the largest groups are the
+transmit paths' reference buses (``g_tx[*].u_tx.cell*``) and the transmit
+register slice's read word (``u_txreg.rd_word[*]``), as in run 33
+(``make check-crossings`` prints the table).
+
+Setup in the sign-off
+---------------------
+
+``signoff run signoff/im2c.toml --only slack -j 12`` on run 34 (194 s,
+before ``make signoff``) failed setup at the slow corner in func and mbist
+by 0.419 ns at 22 of 20,192 endpoints, 4.358 ns in all; recovery, removal
+and hold passed at every corner (58 of 60 items). Every failing endpoint
+starts at ``u_reg.unit_addr``, the copy of the word address that the
+register bank sends to the four receive paths and the correlator, and ends
+at ``g_rx[1].u_rx.u_lms.coef_rd_data``. The address goes through a buffer
+tree that timing-driven placement built: ``place23199`` (``buf_4``, at x
+2087 um) drives 709 fF, with loads from x 595 to 3231 um; behind it
+``place23197`` (``buf_2``, x 1689 um) drives 270 fF, with loads in
+``g_rx[0]`` 1,100 um away, and ``place23196`` (``buf_2``) 249 fF. Those
+three stages take 2.8 ns of the 7.3 ns cycle, and they are still
+``buf_4`` and ``buf_2`` after the repairs at the tree and at global route. The address is loaded with the read select at the edge
+that takes the access, and the coefficient word that it picks is captured
+at the next edge (``coef_rd_data``) and gathered into ``u_reg.unit_word``
+at the one after, which the read-select multicycle already uses; so this
+path has one cycle. In run 33 the address paths passed and the
+coefficient word into ``u_reg.unit_word`` missed by 0.120 ns: lowering row C
+moved the placement around them.
+
+Sign-off of the routed run
+--------------------------
+
+``make signoff`` ran the sign-off command (``-j 6``, ``--record``) side by
+side with the gate-level BIST and the own checks from 04:56 to 05:56 on
+2026-12-22, on a machine shared with the ECO trial below. The pending rows
+had been brought to run 34 before it (commit 6d3ca71): routing and lvs
+taken out, since the router ended clean, and slack set from the run of
+``--only slack`` above.
+
+====================================  =================  =================
+check                                 run 33             run 34
+====================================  =================  =================
+setup, slow (sign-off, with the       -0.120 ns, 3       -0.419 ns, 22
+read-select multicycle)               endpoints          endpoints
+recovery, removal, hold               pass               pass (hold +0.034
+                                                         ns)
+slew / capacitance pins, slow         0 / 0              0 / 0
+router violations (sign-off count)    3 markers, 1       0
+                                      short
+antenna nets                          0                  0
+DRC (main rules)                      clean              clean
+LVS                                   1 short (VDD with  clean
+                                      ``_09444_``)
+crossings (sign-off)                  pass               pass
+IR (sign-off)                         pass               pass
+====================================  =================  =================
+
+The command ended **SIGNOFF OPEN** with 28 checks passed and slack open;
+its 16 figures went to ``runs/signoff.csv``. The own checks passed except
+``check-clock`` (skew 0.99 ns); the gate-level BIST passed 6 of 6 and its
+stuck-cell run 3 of 3 (``gls_bist.rst``); power and IR are in
+``power_virus.rst`` and ``ir_drop.rst``. ``signoff run signoff/im2c.toml
+--release -j 8`` ran from the same clone (05:54 to 06:19, started once the
+record run had written its figures, while the gate-level BIST ended) and ended
+**SIGNOFF FAIL** with 29 checks passed, the record check among them, and
+slack failed.
+
+Next steps
+----------
+
+* The unit address: one register copy of ``unit_addr`` for each receive
+  path and one for the correlator, each loaded at the same edge from the
+  port's address, so that each copy drives its own path locally and the
+  long wires end at flops with a whole cycle; or a buffer tree laid out by
+  the flow for this net. The read latency does not change.
+* The ECO stage: its router passes over the whole layout moved hold by
+  up to 0.08 ns on run 33. Routing only the changed nets would keep it
+  usable; as it stands its check rejects it.
+* The own clock rule (skew 0.99 ns): ``g_tx[1].u_tx.u_hb`` alone spreads by
+  0.83 ns, and the middle channel's ``ref_data`` registers arrive late.
+
+What was not checked
+--------------------
+
+* The ECO trials ran outside make on scratch copies, on run 33's routed
+  database, and are described from their logs. A third trial on run 34's
+  routed database ran beside ``make signoff``; it had not ended when this
+  record was written.
+* Lowering row C was judged only by this run. The bottom edge of row C and
+  the edges of rows A and B were not moved; rows A and B lie 1.18 and
+  1.62 um from a boundary on their pin edges.

@@ -1,6 +1,20 @@
 Memory BIST on the routed netlist
 =================================
 
+Run 34
+------
+
+Inside ``make signoff`` of run 34, ``make check-gls`` and ``make
+check-gls-bad`` ran side by side on the routed netlist (``6_final.v``
+written at 04:43 on 2026-12-22 by the flow of commit 0334bdd, MD5
+6bf2a42f1199), with the scripts of commit 6d3ca71. Both passed:
+``check-gls`` 6 of 6 steps in 3,573 s and ``check-gls-bad`` 3 of 3 in
+3,517 s, on a machine shared with the sign-off command, the own checks and
+an ECO trial. Every group passes without delays and with the routed delays
+of the slow and fast corners at the 7.299 ns clock, and every signature
+matches the model. With one cell of macro 5 held stuck, group 2 alone fails
+(``MISR[5]`` 0x346B7C5D against 0x0514F28B, its ``FAIL`` flag set).
+
 Run 33
 ------
 

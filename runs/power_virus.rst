@@ -1,6 +1,28 @@
 Power virus and memory BIST power
 =================================
 
+Run 34
+------
+
+Inside ``make signoff`` of run 34 (commit 6d3ca71), ``make check-power``
+passed all 7 checks on the routed database (netlist of 66,416 cells in the
+flow's synthesis) with its extracted ``6_final.spef`` in 408 s. The power
+virus draws 156.18 mW by the timer at the typical corner (158.68 mW with
+the SRAMs counted toggle by toggle). Run 33's comparison (156.64 mW, every
+group at least 8.0% below) was recorded in the README only.
+
+====================  ====================  ==========
+window                power (counted)       against it
+====================  ====================  ==========
+``power_virus_rx17``  152.88 mW (155.21*)   -2.1%
+``power_virus_flat``  145.71 mW (148.22*)   -6.7%
+BIST group 0          137.93 mW (141.19*)   -11.7%
+BIST group 1          137.76 mW (141.02*)   -11.8%
+BIST group 2          140.63 mW (143.13*)   -10.0%
+BIST group 3          141.59 mW (144.09*)   -9.3%
+BIST group 4          143.86 mW (145.90*)   -7.9%
+====================  ====================  ==========
+
 Run 30
 ------
 
