@@ -74,6 +74,36 @@ SCD) fell to -0.059 ns. The stage now repairs only what misses, keeps no
 hold margin beyond the SDC's, and hands the routed database on when its
 check fails; it stays off in the flow.
 
+A third trial ran the same stage on run 34's routed database (4 threads,
+the router at 4), beside ``make signoff``, from 04:57 to 06:30. Setup
+repair upsized 17 cells on 46 endpoints (the unit address among them) and
+hold repair added one buffer; 18 cells and 51 nets changed. The router's
+passes ran over the whole layout three times (764 violations after the
+first pass of the first route), since each route left antenna nets (9,
+then 1) for a diode pass, and each route ended with no violation.
+
+=================================  ==================
+figure (ECO's own timing)          before / after
+=================================  ==================
+setup slow                         -0.544 / -0.094 ns
+setup TNS slow                     -8.154 / -0.313 ns
+hold slow                          +0.051 / +0.017 ns
+hold fast                          -0.045 / -0.040 ns
+hold TNS fast                      -0.090 / -0.103 ns
+router / antenna violations        0 / 0, 0 / 0
+verdict of the ECO's check         rejected
+time                               93 min
+=================================  ==================
+
+The check rejects any slack figure that falls by more than a picosecond.
+Here the slow-corner hold fell but still met, and the fast-corner hold
+total fell by 13 ps. The ECO's worst fast-corner hold path, before and
+after, is a functional one inside ``g_tx[0].u_tx.u_hb``
+(``second_ptr[0]`` to ``second_lane[2]``, -0.04 ns), while the sign-off
+passed hold on the same routed layout at +0.034 ns. The two timings of
+one layout differ there by about 0.08 ns; the difference was not traced.
+The layout was not adopted, and it was not run through the sign-off.
+
 Results
 -------
 
@@ -186,19 +216,20 @@ Next steps
   port's address, so that each copy drives its own path locally and the
   long wires end at flops with a whole cycle; or a buffer tree laid out by
   the flow for this net. The read latency does not change.
-* The ECO stage: its router passes over the whole layout moved hold by
-  up to 0.08 ns on run 33. Routing only the changed nets would keep it
-  usable; as it stands its check rejects it.
+* The ECO stage: on run 34 it took its own setup figure from -0.544 to
+  -0.094 ns with 18 cells and left the router clean, and its check
+  rejected it on fast-corner hold, which its own timing reads 0.08 ns
+  below the sign-off's on the same layout. Tracing that difference, and
+  routing only the changed nets, come before it can serve; the sign-off
+  would then judge the ECO's layout.
 * The own clock rule (skew 0.99 ns): ``g_tx[1].u_tx.u_hb`` alone spreads by
   0.83 ns, and the middle channel's ``ref_data`` registers arrive late.
 
 What was not checked
 --------------------
 
-* The ECO trials ran outside make on scratch copies, on run 33's routed
-  database, and are described from their logs. A third trial on run 34's
-  routed database ran beside ``make signoff``; it had not ended when this
-  record was written.
+* The ECO trials ran outside make on scratch copies and are described
+  from their logs. None of their layouts went through the sign-off.
 * Lowering row C was judged only by this run. The bottom edge of row C and
   the edges of rows A and B were not moved; rows A and B lie 1.18 and
   1.62 um from a boundary on their pin edges.

@@ -14,7 +14,7 @@ implemented flat in IHP SG13G2 at 137 MHz.
 ![routed design](runs/im2c_routed.png)
 
 The picture is the routed layout of run 34 without the supply grid and fill
-(`make picture`): the T band with both transmit paths at the top, macro
+(`flow/picture.tcl`, as `make picture` runs it): the T band with both transmit paths at the top, macro
 rows A and B under it with the 160 um middle channel between A1/B1 and
 A2/B2, the M band, row C and the R band. The placement density of the same
 run is in `runs/im2c_placed.png`, and its IR map in `runs/ir_map.png`.
@@ -60,9 +60,10 @@ What is open:
   of them driving loads 1,100 um away. The address feeds the next edge's
   coefficient read, so it has one cycle. Run 33 missed by 0.120 ns on the
   coefficient word itself; moving row C changed the placement around it.
-  The ECO stage took the same kind of miss on run 33 from -0.214 to
+  On run 33's routed database the ECO stage took setup from -0.214 to
   -0.018 ns by its own timing, but its router passes over the whole layout
-  moved fast-corner hold by -0.08 ns, and its check rejected it.
+  took fast-corner hold from +0.022 to -0.059 ns, and its check rejected
+  it; it stays off.
 - The own clock rule: skew 0.99 ns against 0.6 ns on the routed parasitics.
   The sinks spread from 2.32 ns (near the top edge in `g_tx[1]`) to
   3.15 ns (`g_tx[1].u_tx.u_hb` and the middle channel's
