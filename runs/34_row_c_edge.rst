@@ -102,7 +102,15 @@ after, is a functional one inside ``g_tx[0].u_tx.u_hb``
 (``second_ptr[0]`` to ``second_lane[2]``, -0.04 ns), while the sign-off
 passed hold on the same routed layout at +0.034 ns. The two timings of
 one layout differ there by about 0.08 ns; the difference was not traced.
-The layout was not adopted, and it was not run through the sign-off.
+The layout was not adopted. To see what the sign-off makes of it, it was
+finished (``flow/finish.tcl``, ``flow/gds.py``) in a scratch build folder
+and ``signoff run signoff/im2c.toml --only slack -j 12`` ran on that (178
+s, from a clone whose build folder was the scratch one): setup passed at
+every corner (+0.058 ns at the slow corner), and hold failed at the fast
+corner in all three modes by 0.024 ns at 2 endpoints, on the same path
+(``g_tx[0].u_tx.u_hb.second_ptr[0]`` to ``second_lane[2]``); recovery and
+removal passed (57 of 60 items). The check's rejection was right, and the
+one hold path is what stands between this ECO and a met slack check.
 
 Results
 -------
@@ -216,12 +224,13 @@ Next steps
   port's address, so that each copy drives its own path locally and the
   long wires end at flops with a whole cycle; or a buffer tree laid out by
   the flow for this net. The read latency does not change.
-* The ECO stage: on run 34 it took its own setup figure from -0.544 to
-  -0.094 ns with 18 cells and left the router clean, and its check
-  rejected it on fast-corner hold, which its own timing reads 0.08 ns
-  below the sign-off's on the same layout. Tracing that difference, and
-  routing only the changed nets, come before it can serve; the sign-off
-  would then judge the ECO's layout.
+* The ECO stage: on run 34 it took the sign-off's setup from -0.419 to
+  +0.058 ns with 18 cells and left the router clean, and broke hold at the
+  fast corner by 0.024 ns at 2 endpoints. A hold repair with margin on the
+  ECO's layout (a second round), or hold repair in the same round ahead of
+  the route, then ``ECO=1`` in the flow, is the shortest way to a met slack
+  check. Its own timing reads fast-corner hold about 0.06 ns below the
+  sign-off's on the routed layout, which a margin there would cover.
 * The own clock rule (skew 0.99 ns): ``g_tx[1].u_tx.u_hb`` alone spreads by
   0.83 ns, and the middle channel's ``ref_data`` registers arrive late.
 

@@ -60,10 +60,12 @@ What is open:
   of them driving loads 1,100 um away. The address feeds the next edge's
   coefficient read, so it has one cycle. Run 33 missed by 0.120 ns on the
   coefficient word itself; moving row C changed the placement around it.
-  On run 33's routed database the ECO stage took setup from -0.214 to
-  -0.018 ns by its own timing, but its router passes over the whole layout
-  took fast-corner hold from +0.022 to -0.059 ns, and its check rejected
-  it; it stays off.
+  The ECO stage, run on run 34's routed database outside make, upsized 18
+  cells; on its layout the sign-off's slack check (`--only slack`) passed
+  setup at +0.058 ns and failed hold at the fast corner by 0.024 ns at 2
+  endpoints, and the stage's own check rejected it on hold. The stage
+  stays off (`ECO=0`) until a hold round closes that
+  (runs/34_row_c_edge.rst).
 - The own clock rule: skew 0.99 ns against 0.6 ns on the routed parasitics.
   The sinks spread from 2.32 ns (near the top edge in `g_tx[1]`) to
   3.15 ns (`g_tx[1].u_tx.u_hb` and the middle channel's
