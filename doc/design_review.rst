@@ -245,7 +245,7 @@ that exercises them yet.
        registers of ``g_tx[0].u_tx.u_mem_hb2`` (27 endpoints), before the
        wrapper stage. ``reset_core`` and the BIST runs after the change;
        the sign-off's recovery and removal checks pass at every corner on
-       routed run 33
+       routed runs 33 and 34
    * - C5
      - A write and a read of one leakage tap meet in the new request
        pipeline.
