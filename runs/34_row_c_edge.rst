@@ -112,6 +112,14 @@ corner in all three modes by 0.024 ns at 2 endpoints, on the same path
 removal passed (57 of 60 items). The check's rejection was right, and the
 one hold path is what stands between this ECO and a met slack check.
 
+A second round of the stage on that layout (8 threads, hold margin 0.03 ns
+given on make's command line, from 06:47) upsized 3 cells and added 20
+hold buffers (23 cells, 52 nets), took no wire off (the changed nets had
+none left to take), and stopped in detailed routing after three passes and
+about 35 minutes with ``DRT-0206`` (checkConnectivity error), whose report
+names the clock net ``clknet_4_15__leaf_tap_tx1_clk_regs``. It was not
+traced, and that round has no result.
+
 Results
 -------
 
