@@ -36,8 +36,8 @@ database had the same checksum as run 33's, and its global routing the same
 figures, so a build repeats exactly at 8 threads. That second build was
 stopped in detailed routing.
 
-The ECO stage on run 33's routed database
------------------------------------------
+The ECO stage on the routed databases of runs 33 and 34
+-------------------------------------------------------
 
 Two trials ran the ECO stage (``flow/eco.tcl``, 4 threads, the router at 8)
 on a scratch copy of run 33's routed database, outside make. Both read
@@ -61,8 +61,8 @@ time                               37 min               42 min
 =================================  ===================  ===================
 
 The refreshed route of ``_09444_`` took the same path and shorted the next
-VSS strap (x 554.88 um), which showed that the cause lay in the global
-route's cells, not in the one net. In the first trial the resizer's answer
+VSS strap (x 554.88 um), which fits a cause in the global route's cells
+rather than in the one net. In the first trial the resizer's answer
 to four fanout violations, which the own count does not find (nets under
 case analysis), was a chain of ``buf_1`` and ``buf_2`` that missed setup by
 0.22 ns on the register port's read. In the second, each incremental
