@@ -98,9 +98,8 @@ module im2c #(
   logic [3:0][3:0]       mu;
   logic [3:0][7:0]       delay;
   logic [3:0]            coef_wr;
-  logic [3:0]            coef_wr_tap;
+  logic [3:0][3:0]       coef_tap;
   logic [31:0]           coef_wr_data;
-  logic [3:0]            coef_rd_tap;
   logic [3:0][31:0]      coef_rd_data;
   logic [3:0][2:0]       gain_state;
   logic [3:0][7:0]       gain_saved;
@@ -245,9 +244,9 @@ module im2c #(
       .mu             (mu[p]),
       .delay          (delay[p]),
       .coef_wr        (coef_wr[p]),
-      .coef_wr_tap    (coef_wr_tap),
+      .coef_wr_tap    (coef_tap[p]),
       .coef_wr_data   (coef_wr_data),
-      .coef_rd_tap    (coef_rd_tap),
+      .coef_rd_tap    (coef_tap[p]),
       .coef_rd_data   (coef_rd_data[p]),
       .gain_state     (gain_state[p]),
       .gain_saved     (gain_saved[p]),
@@ -366,9 +365,8 @@ module im2c #(
     .mu             (mu),
     .delay          (delay),
     .coef_wr        (coef_wr),
-    .coef_wr_tap    (coef_wr_tap),
+    .coef_tap       (coef_tap),
     .coef_wr_data   (coef_wr_data),
-    .coef_rd_tap    (coef_rd_tap),
     .coef_rd_data   (coef_rd_data),
     .gain_state     (gain_state),
     .gain_saved     (gain_saved),

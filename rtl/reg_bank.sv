@@ -26,9 +26,8 @@ module reg_bank #(
   output logic [3:0][3:0]       mu,
   output logic [3:0][7:0]       delay,
   output logic [3:0]            coef_wr,
-  output logic [3:0]            coef_wr_tap,
+  output logic [3:0][3:0]       coef_tap,
   output logic [31:0]           coef_wr_data,
-  output logic [3:0]            coef_rd_tap,
   input  logic [3:0][31:0]      coef_rd_data,
   input  logic [3:0][2:0]       gain_state,
   input  logic [3:0][7:0]       gain_saved,
@@ -89,7 +88,6 @@ module reg_bank #(
   logic        write_now;
   logic        read_now;
   logic [2:0]  read_count;
-  logic [7:0]  unit_addr;
 
   logic [7:0]  page;
   logic [1:0]  path;
@@ -206,21 +204,26 @@ module reg_bank #(
 
   assign access_done = write_now | (read_count == READ_CYCLES);
 
-  // Copy the word address for the units at the edge that issues their strobes. The long
-  // nets to the receive paths and the correlator then hang off this copy and leave the
-  // decoder's address local.
+  // Copy the word address for the units at the edge that issues their strobes: one copy
+  // of the tap number per receive path, loaded only by an access to that path's page
+  // rows, and one copy of the accumulator address, loaded only by an accumulator access.
+  // Each long net to a receive path or to the correlator then has one destination and
+  // one driver of its own, and the decoder's address stays local. A path's strobe and
+  // read word use only its own copy, and the port serializes accesses, so every copy
+  // holds the address of the access that its unit serves.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unit_addr <= '0;
+      coef_tap    <= '0;
+      acc_rd_addr <= '0;
     end else if (access_valid) begin
-      unit_addr <= access_addr[7:0];
+      coef_tap[path] <= access_addr[3:0];
+      if (hit_acc) begin
+        acc_rd_addr <= access_addr[7:0];
+      end
     end
   end
 
-  assign coef_wr_tap  = unit_addr[3:0];
   assign coef_wr_data = access_wdata;
-  assign coef_rd_tap  = unit_addr[3:0];
-  assign acc_rd_addr  = unit_addr;
 
   // hold the receive path configuration
   always_ff @(posedge clk or negedge rst_n) begin
