@@ -26,8 +26,8 @@ if {[info exists ::env(CHECK_SPEF)]} {
   puts "clock check: parasitics estimated from placement"
 }
 
-# Judge insertion and skew of each clock from the timer's latency report
-foreach clock {clk reg_clk} {
+# Latency extremes of a clock from the timer's latency report, as {sections insertion skew}
+proc latency_figures {clock} {
   sta::redirect_string_begin
   report_clock_latency -clock $clock
   set report [sta::redirect_string_end]
@@ -39,6 +39,29 @@ foreach clock {clk reg_clk} {
     set widest [expr {max($widest, $skew)}]
     incr sections
   }
+  return [list $sections $maximum $widest]
+}
+
+# With the SDC's 5% OCV derate, the report's spread runs from the early-derated shortest latency
+# to the late-derated longest one, so it adds a tenth of the insertion delay to the skew. That
+# figure is printed for information. Skew and insertion are judged at the slow corner without
+# the derate, as the latency spread between sinks; setup and hold apply the derate themselves.
+foreach clock {clk reg_clk} {
+  lassign [latency_figures $clock] sections maximum widest
+  if {$sections == 0} {
+    puts "FAIL  $clock: no latency figures in the report with the derate"
+    incr failures
+    continue
+  }
+  puts [format "info  %s with the 5%% OCV derate: late insertion %.2f ns, early-to-late spread %.2f ns" \
+    $clock $maximum $widest]
+}
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late 1.0 $kind
+}
+foreach clock {clk reg_clk} {
+  lassign [latency_figures $clock] sections maximum widest
   if {$sections == 0} {
     puts "FAIL  $clock: no latency figures in the report"
     incr failures
