@@ -226,10 +226,10 @@ foreach {step command} [list design [list repair_design_around_fixed $held] \
   if {[catch $command message]} {
     puts "REPAIR STOPPED: $step repair in the ECO ended early: $message"
   }
-  if {$step ne "setup"} {
-    restore_fixed_sizes $held
-    legalize_changed $block $cells
-  }
+  # Legalize after every step that ran. On run 35 setup repair alone ran, upsized 3 cells in
+  # place, and the overlaps it left failed the placement check before the route (DPL-0033).
+  restore_fixed_sizes $held
+  legalize_changed $block $cells
 }
 restore_after_repair $held
 
