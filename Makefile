@@ -319,7 +319,7 @@ ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_
                    ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
                    ANTENNA_ITERATIONS ANTENNA_DRT_PASSES ANTENNA_MARGIN MACRO_M4_INSET
 ANTENNA_SETTINGS := MACROS ROUTE_THREADS ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN
-ECO_SETTINGS    := EXCEPTION_SDC ECO_HOLD_MARGIN MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ROUTE_END_ITER \
+ECO_SETTINGS    := EXCEPTION_SDC ECO_HOLD_MARGIN ECO_SETUP_MARGIN MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ROUTE_END_ITER \
                    GRT_ALLOW_CONGESTION SETUP_PASSES HOLD_MARGIN ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN \
                    RCX_RULES RC_SLOW_SCALE RC_FAST_SCALE
 FINISH_SETTINGS := MACROS FILL_CELLS RCX_RULES ECO
@@ -344,8 +344,10 @@ ECO_DB    := $(BUILD)/5_3_eco.odb
 ECO       ?= 0
 # Exceptions of the functional mode that the sign-off reads beside its SDC (signoff/im2c.toml)
 EXCEPTION_SDC := constraints/read_select.sdc
-# Hold margin of the ECO's repair beyond the SDC's uncertainty, on extracted routes (flow/eco.tcl)
-ECO_HOLD_MARGIN := 0.0
+# Margins of the ECO's setup and hold repair beyond the SDC's uncertainty, on extracted routes, for
+# the change between the estimates of the nets it reroutes and their extraction (flow/eco.tcl)
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN  := 0.04
 FINISH_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 FINAL_DB  := $(BUILD)/6_final.odb
 FINAL_DEF := $(BUILD)/6_final.def

@@ -205,21 +205,49 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_SIGNAL_LAYER) 0.15
 source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] repair_holds.tcl]
 #
-# Each step runs only when its own figures miss. On run 33, design repair answered four fanout
-# violations that the resizer counts on nets under case analysis (the own count found none) with
-# chains of buf_1 and buf_2, and they missed setup by 0.22 ns on the register port's read path.
-# Hold repair keeps no margin beyond the SDC's here, since it times extracted routes: with the
-# flow's 0.05 ns it added 25 hold buffers on run 33 for one endpoint at -0.005 ns.
+# Each step runs only when its own figures miss: design repair on the measured violations, setup
+# and hold repair when the worst slack at that step, after the steps before it, lies below its
+# margin. On run 33, design repair answered four fanout violations that the resizer counts on
+# nets under case analysis (the own count found none) with chains of buf_1 and buf_2, and they
+# missed setup by 0.22 ns on the register port's read path.
+#
+# Both timing steps keep a margin beyond the SDC's (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN), for the
+# change between the estimates of the rerouted nets and their extraction after the route. On run
+# 35 the ECO repaired setup to +0.019 ns on the estimates and read -0.024 ns after its route, and
+# fast-corner hold, +0.006 ns before and out of repair's reach at no margin, read -0.028 ns at
+# u_txreg.rd_word[30] to u_reg.tx_word_seen[30], whose routes it had not touched. With the
+# flow's 0.05 ns hold margin, run 33's ECO added 25 hold buffers for one endpoint at -0.005 ns.
 global_route -start_incremental
 set held [release_for_repair $block]
-set needed [dict create \
-  design [expr {[dict get $before slew] + [dict get $before cap] + [dict get $before fanout] > 0}] \
-  setup [expr {min([dict get $before setup_wns_slow], [dict get $before setup_wns_fast]) < 0}] \
-  hold [expr {min([dict get $before hold_wns_slow], [dict get $before hold_wns_fast]) < 0}]]
+proc worst_slack_now {kind} {
+  set worst {}
+  foreach scene {slow fast} {
+    lappend worst [sta::worst_slack -scene $scene [expr {$kind eq "setup" ? "-max" : "-min"}]]
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+proc step_needed {step before} {
+  switch $step {
+    design {
+      return [expr {[dict get $before slew] + [dict get $before cap] + [dict get $before fanout] > 0}]
+    }
+    setup {
+      set worst [worst_slack_now setup]
+      puts [format "ECO: setup worst slack %.3f ns, margin %.3f ns" $worst $::env(ECO_SETUP_MARGIN)]
+      return [expr {$worst < $::env(ECO_SETUP_MARGIN)}]
+    }
+    hold {
+      set worst [worst_slack_now hold]
+      puts [format "ECO: hold worst slack %.3f ns, margin %.3f ns" $worst $::env(ECO_HOLD_MARGIN)]
+      return [expr {$worst < $::env(ECO_HOLD_MARGIN)}]
+    }
+  }
+}
 foreach {step command} [list design [list repair_design_around_fixed $held] \
-    setup [list repair_timing -setup -max_passes $::env(SETUP_PASSES) -skip_buffer_removal -verbose] \
+    setup [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_PASSES) \
+      -skip_buffer_removal -verbose] \
     hold [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose]] {
-  if {![dict get $needed $step]} {
+  if {![step_needed $step $before]} {
     puts "ECO: no $step repair, since nothing misses it"
     continue
   }

@@ -5,8 +5,10 @@ if {$argc != 1} {
   exit 2
 }
 
-# Figures in table order: slacks in ns, which must not fall by more than a picosecond (the
-# noise between two extractions), counts, which must not rise, and notes, which are not judged
+# Figures in table order: slacks in ns, counts and notes. A slack that is met before (at least
+# zero) must stay met, and one that misses must not fall by more than a picosecond (the noise
+# between two extractions); the sign-off judges every slack against zero. A count must not rise,
+# and notes are not judged.
 set rows {
   setup_wns_slow slack "setup WNS, slow (ns)"
   setup_tns_slow slack "setup TNS, slow (ns)"
@@ -57,7 +59,8 @@ foreach {name kind label} $rows {
   }
   lassign [dict get $figures $name] before after
   set verdict pass
-  if {($kind eq "slack" && $after < $before - 0.001) || ($kind eq "count" && $after > $before)} {
+  set lost_slack [expr {$kind eq "slack" && ($before >= 0 ? $after < 0 : $after < $before - 0.001)}]
+  if {$lost_slack || ($kind eq "count" && $after > $before)} {
     set verdict FAIL
     lappend worse $name
   }
