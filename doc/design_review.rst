@@ -326,6 +326,26 @@ that exercises them yet.
        33 the sign-off reads -0.742 ns at 11 select endpoints without the
        multicycle and -0.120 ns at 3 coefficient endpoints with it, so
        this finding stays open
+   * - C13
+     - One copy of the word address, ``u_reg.unit_addr``, fed the tap
+       number of all four receive paths and the correlator's accumulator
+       address. Its net reached the four paths through one buffer tree
+       (a ``buf_4`` on 709 fF, ``buf_2`` stages on 270 and 249 fF, loads
+       1,100 um away), and the coefficient read that it selects for the
+       next edge missed setup by 0.419 ns on routed run 34
+       (``u_reg.unit_addr`` to ``g_rx[1].u_rx.u_lms.coef_rd_data``, 22
+       endpoints).
+     - high
+     - One tap-number copy per receive path, loaded only by an access
+       whose path field names that path, and one accumulator-address
+       copy, loaded only by an accumulator access. Each long net has one
+       destination and a driver of its own. A path's write strobe and read
+       word use only its copy, and the port serializes accesses, so no
+       cycle changes at the port.
+     - ``registers`` (coefficient writes and reads of every tap of all
+       four paths), ``coef_limits``, ``correlator`` (accumulator reads);
+       the sign-off's setup check on routed run 35 names no coefficient or
+       accumulator endpoint
 
 Locked limit against the plan
 -----------------------------
