@@ -56,6 +56,7 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 32     66,823    routed, GDS                 -0.685     -15.296    -0.026    0          4      2,022,911
 33     66,416    routed, GDS, sign-off       -0.198     -0.198     -0.016    0          8      2,026,482
 34     66,416    routed, GDS, sign-off       -0.434     -1.167     -0.031    0          0      2,018,778
+35     66,737    routed, GDS, sign-off       +0.064     0.000      -0.024    2          0      2,025,985
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -107,8 +108,9 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 (the ECO stage tried on run 27), ``28_wire_estimates.rst`` and
 ``29_passages.rst`` (runs 29a, 29b and 29, with the ECO stage on run 29),
 ``30_channel.rst`` (run 30, its ECO stage, and runs 31 and 32),
-``33_wrapper_reset.rst`` (run 33) and ``34_row_c_edge.rst`` (run 34, with
-the ECO stage on runs 33 and 34).
+``33_wrapper_reset.rst`` (run 33), ``34_row_c_edge.rst`` (run 34, with
+the ECO stage on runs 33 and 34) and ``35_unit_address.rst`` (run 35, with
+the ECO stage on it).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
@@ -122,7 +124,7 @@ the routed delays of both corners, is in ``gls_bist.rst``, and the testbench at 
 Placement picture
 -----------------
 
-``im2c_placed.png`` shows the placement density of the last run (run 34),
+``im2c_placed.png`` shows the placement density of the last run (run 35),
 with the power grid hidden. Rows A and B are the upper macro row, row C the
 lower. ``im2c_routed.png`` shows its routed layout without supplies and fill
 cells (``make picture``).

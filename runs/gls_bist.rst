@@ -1,6 +1,20 @@
 Memory BIST on the routed netlist
 =================================
 
+Run 35
+------
+
+Inside ``make signoff`` of run 35, ``make check-gls`` and ``make
+check-gls-bad`` ran side by side on the routed netlist (``6_final.v``
+written at 14:59 on 2026-12-22 by the flow of commit cb9a43f, MD5
+f191f49ac1b6), with the scripts of commit 76c8ec7. Both passed:
+``check-gls`` 6 of 6 steps in 1,630 s and ``check-gls-bad`` 3 of 3 in
+1,585 s, on a machine shared with the sign-off command and the own checks.
+Every group passes without delays and with the routed delays of the slow
+and fast corners at the 7.299 ns clock, and every signature matches the
+model. With one cell of macro 5 held stuck, group 2 alone fails
+(``MISR[5]`` 0x346B7C5D against 0x0514F28B, its ``FAIL`` flag set).
+
 Run 34
 ------
 

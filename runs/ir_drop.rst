@@ -1,10 +1,34 @@
 Static IR drop at 1.25 times the power-virus power
 ==================================================
 
-Run 34, the fresh build
+Run 35, the fresh build
 -----------------------
 
 .. image:: ir_map.png
+
+On run 35 the own check ran inside ``make signoff`` at commit 76c8ec7
+(``make check-ir``, power timed on the routed database with its
+``6_final.spef``, 399 s with the netlist simulator built in 197 s of it,
+on a machine shared with the sign-off command and the gate-level BIST). It
+passes both rails:
+
+====  ==========  ==================  ==================================================
+rail  power set   worst drop          worst terminal
+====  ==========  ==================  ==================================================
+VDD   197.67 mW   7.61 mV, 0.634%     ``FILLER_120_2063/VDD`` at (1010.6, 480.1) um
+VSS   197.67 mW   7.81 mV, 0.651%     ``FILLER_200_1536/VSS`` at (757.7, 778.7) um
+====  ==========  ==================  ==================================================
+
+The grid is the one of run 28. The VDD point lies in the M band below row
+B, the VSS point in the T band over row A near its west end. ``make
+check-ir-bad`` ran after it and wrote its maps to ``build/ir/bad``, so
+``runs/ir_map.png`` (copied from ``build/ir/ir_map.png``, which
+``tests/ir/ir_map.py`` writes) and the views hold the map at 1.25 times.
+The sign-off's ``ir`` check on the same layout reads 0.466% on VDD and
+0.467% on VSS at the power-virus power, against its bar of 1.6%.
+
+Run 34, the fresh build
+-----------------------
 
 On run 34 the own check ran inside ``make signoff`` at commit 6d3ca71
 (``make check-ir``, power timed on the routed database with its

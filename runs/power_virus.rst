@@ -1,6 +1,27 @@
 Power virus and memory BIST power
 =================================
 
+Run 35
+------
+
+Inside ``make signoff`` of run 35 (commit 76c8ec7), ``make check-power``
+passed all 7 checks on the routed database (netlist of 66,737 cells in the
+flow's synthesis) with its extracted ``6_final.spef`` in 203 s. The power
+virus draws 155.63 mW by the timer at the typical corner (158.13 mW with
+the SRAMs counted toggle by toggle).
+
+====================  ====================  ==========
+window                power (counted)       against it
+====================  ====================  ==========
+``power_virus_rx17``  152.32 mW (154.65*)   -2.1%
+``power_virus_flat``  145.15 mW (147.66*)   -6.7%
+BIST group 0          137.45 mW (140.71*)   -11.7%
+BIST group 1          137.04 mW (140.30*)   -11.9%
+BIST group 2          139.85 mW (142.35*)   -10.1%
+BIST group 3          140.92 mW (143.41*)   -9.5%
+BIST group 4          143.23 mW (145.27*)   -8.0%
+====================  ====================  ==========
+
 Run 34
 ------
 
