@@ -173,6 +173,23 @@ earlier by about 0.2 ns would bring the spread near 0.6 ns. The tree is
 balanced on wire estimates; balancing it on the global routes' or the
 extracted parasitics was not tried in this run.
 
+Sign-off runs
+-------------
+
+``make THREADS=8 SIGNOFF_JOBS=6 signoff`` at commit 76c8ec7, 16:14 to
+16:41: the sign-off command (``-j 6``, ``--record``, until 16:31) gave
+**SIGNOFF OPEN**, 28 passed, open: slack; the gate-level BIST passed 6 of 6
+steps and its stuck-cell run 3 of 3; the own checks named one failed step,
+``check-clock`` (skew 0.98 ns). The other own checks passed: floorplan
+rules, crossings (135 nets, limit 160), scan (8 chains), stacks, IR (VDD
+0.634%, VSS 0.651% at 197.67 mW), power (7 of 7), the port across a core
+reset (675 cases), the views and their checks, the four-state check and
+the read-select multicycle check, each with its failing case.
+
+``signoff run signoff/im2c.toml --release -j 8`` on the same build, 16:42
+to 16:59: **SIGNOFF FAIL**, 29 passed with the record check (18 of 18
+items against ``runs/signoff.csv``), failed: slack.
+
 What was not checked
 --------------------
 

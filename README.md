@@ -79,12 +79,13 @@ the sign-off command (`-j 6`, `--record`, until 16:31), the gate-level BIST
 checks, and named one failed step, `check-clock` (the skew above). Before
 it, `signoff run --only slack -j 12` on the same build (87 s) gave the
 setup miss that `signoff/pending` lists. The release run followed on the
-same build from the same clone.
+same build from the same clone, once the record run had written
+`runs/signoff.csv`.
 
 | run | verdict | checks |
 |---|---|---|
 | `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), 16:14 to 16:31 | **SIGNOFF OPEN** | 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record (the 16 figures went to `runs/signoff.csv`) |
-RELEASE_ROW
+| `signoff run signoff/im2c.toml --release -j 8`, 16:42 to 16:59 | **SIGNOFF FAIL** | 29 passed, the record check included (18 of 18 items against `runs/signoff.csv`); failed: slack, since the release bars admit no open item |
 
 The checks that passed are lock, design, bench, size, structure, placement,
 coverage, antenna, crossings, equiv, grid, parasitics, electrical, corners,
