@@ -187,7 +187,7 @@ reset (675 cases), the views and their checks, the four-state check and
 the read-select multicycle check, each with its failing case.
 
 ``signoff run signoff/im2c.toml --release -j 8`` on the same build, 16:42
-to 16:59: **SIGNOFF FAIL**, 29 passed with the record check (18 of 18
+to 16:55: **SIGNOFF FAIL**, 29 passed with the record check (18 of 18
 items against ``runs/signoff.csv``), failed: slack.
 
 What was not checked

@@ -85,7 +85,7 @@ same build from the same clone, once the record run had written
 | run | verdict | checks |
 |---|---|---|
 | `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), 16:14 to 16:31 | **SIGNOFF OPEN** | 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record (the 16 figures went to `runs/signoff.csv`) |
-| `signoff run signoff/im2c.toml --release -j 8`, 16:42 to 16:59 | **SIGNOFF FAIL** | 29 passed, the record check included (18 of 18 items against `runs/signoff.csv`); failed: slack, since the release bars admit no open item |
+| `signoff run signoff/im2c.toml --release -j 8`, 16:42 to 16:55 | **SIGNOFF FAIL** | 29 passed, the record check included (18 of 18 items against `runs/signoff.csv`); failed: slack, since the release bars admit no open item |
 
 The checks that passed are lock, design, bench, size, structure, placement,
 coverage, antenna, crossings, equiv, grid, parasitics, electrical, corners,
