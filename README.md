@@ -145,7 +145,7 @@ sign-off and is not part of this repository.
 | `make check-stacks` | every Metal1 rail meets a stack to TopMetal1 at least every 140 um. `make check-stacks-bad` must fail at 60 um |
 | `make check-clock` | skew, insertion and hold-buffer area on the routed database with its extracted parasitics. Skew and insertion are the latency spread and the longest latency at the slow corner without the SDC's 5% OCV derate; the derated spread is printed for information (before run 35 the check judged that one). `make check-clock-bad` must fail at a skew limit of 0.1 ns |
 | `make views`, `make check-views` | the hand-off views of doc/views.rst and their checks, each with a `-bad` target |
-| `make signoff` | the GDS, then side by side the sign-off command (`SIGNOFF_JOBS` cores), the gate-level BIST with and without a stuck cell, and the project's own checks with the views; it names every step that failed. The sign-off command writes its figures to `runs/signoff.csv` (`--record`; `SIGNOFF_RECORD=` leaves that out). 60 minutes after the GDS in run 34 |
+| `make signoff` | the GDS, then side by side the sign-off command (`SIGNOFF_JOBS` cores), the gate-level BIST with and without a stuck cell, and the project's own checks with the views; it names every step that failed. The sign-off command writes its figures to `runs/signoff.csv` (`--record`; `SIGNOFF_RECORD=` leaves that out). 60 minutes after the GDS in run 34, 27 in run 35 |
 | `make picture` | the picture of the routed layout, `runs/im2c_routed.png` |
 | `make check-power` | power virus and BIST group power on the final database and its parasitics (`tests/power/run.sh`): about 8 minutes to build the netlist simulator, 4 to 6 for the nine windows (runs/power_virus.rst) |
 | `make check-vcd-codes` | the VCD code rename that both scripts apply before `read_vcd`, on two cases that fail without it |
