@@ -190,6 +190,62 @@ the read-select multicycle check, each with its failing case.
 to 16:55: **SIGNOFF FAIL**, 29 passed with the record check (18 of 18
 items against ``runs/signoff.csv``), failed: slack.
 
+Trials after run 35: the middle channel's own nets (runs 36a and 36b)
+---------------------------------------------------------------------
+
+Run 35's reset path to ``g_tx[1].u_tx.u_gate_back`` has its cause in the
+passages (``route_through_passages``, ``flow/regions.tcl``). The transmit
+reset reaches the T band from a tap fixed in the middle channel
+(``tap_tx1_g_tx_1__u_tx_rst_n``, x 2107 um, y 567 um). Nets that can cross
+only in the channel are ranked by the distance of their box's centre from
+the channel, and those beyond its room of 60 go to the west column or the
+east end. Of run 35's 109 channel users, 49 went elsewhere, 22 of them
+driven from cells inside the channel (15 of those fixed there: the two
+taps of each transmit path's reset and scan enable and 11 reference
+registers), each taken up to 2 mm from its driver and back. Two variants of
+``flow/regions.tcl`` were built from empty build folders in fresh clones
+(``make THREADS=8 gds``), judged and not adopted; the flow stays as run 35
+built it.
+
+==============================================  ==================  ==================
+figure                                          36a                 36b
+==============================================  ==================  ==================
+change                                          nets driven from    nets driven from
+                                                the channel take    the channel are
+                                                no passage at all   ranked first among
+                                                                    its users; room 82
+nets across rows A and B (limit 160)            183: **fails**      156
+global route, congested cells, first / after    0 / 49 (over rows   0 / 7 (x 1642 to
+repair                                          A and B at x 2900   1656 um, y 281 to
+                                                to 3000 um)         446 um, run 35's
+                                                                    spot)
+setup / hold fast at global route after repair  +0.077 / +0.044 ns  -0.119 / +0.034 ns
+detailed routing                                stopped             0 violations after
+                                                                    4 passes (847 s);
+                                                                    0 antenna
+                                                                    violations after
+                                                                    two diode passes
+OpenRCX setup / hold slow / hold fast           not reached         -0.123 / +0.182 /
+                                                                    -0.064 ns
+sign-off ``--only slack`` (slow setup)          not reached         -0.324 ns at 6
+                                                                    endpoints
+==============================================  ==================  ==================
+
+36a left the channel-driven nets without passage buffers. Its congested
+cells after repair lay over rows A and B at x 2900 to 3000 um, away from
+every passage; the routes there were not examined. The own crossing count,
+which leaves a net out only when all its pins lie in one passage, rose
+above its limit.
+It was stopped in detailed routing. In 36b the transmit reset crossed in
+the channel and its path no longer failed, but the sign-off's setup check
+named other endpoints: ``u_corr.busy_reg`` to ``u_corr.run_m[3]_reg``
+(-0.324 ns), ``u_reg.corr_base[6]_reg`` to ``u_corr.count[10]``,
+``collecting`` and ``count[11]`` (-0.214 to -0.128 ns), and again
+``g_tx[0].u_tx.bist_en_reg`` to ``u_mem_hb1.bist_men_q_reg`` (-0.117 ns).
+Those paths were not traced. With the worst slack and the number of
+failing endpoints both worse than run 35's, 36b was not taken through the
+full sign-off.
+
 What was not checked
 --------------------
 

@@ -57,6 +57,8 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 33     66,416    routed, GDS, sign-off       -0.198     -0.198     -0.016    0          8      2,026,482
 34     66,416    routed, GDS, sign-off       -0.434     -1.167     -0.031    0          0      2,018,778
 35     66,737    routed, GDS, sign-off       +0.064     0.000      -0.024    2          0      2,025,985
+36a    66,737    global route, stopped       +0.077     not read   +0.044    49         n/a    not recorded
+36b    66,737    routed, GDS                 -0.123     -0.123     -0.064    7          0      2,026,081
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -110,7 +112,7 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``30_channel.rst`` (run 30, its ECO stage, and runs 31 and 32),
 ``33_wrapper_reset.rst`` (run 33), ``34_row_c_edge.rst`` (run 34, with
 the ECO stage on runs 33 and 34) and ``35_unit_address.rst`` (run 35, with
-the ECO stage on it).
+the ECO stage on it, and the passage trials 36a and 36b).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the

@@ -68,6 +68,12 @@ What is open:
   west end), against 0.37 ns on the tree's own estimate.
 - Global route ends with 2 congested cells (overflow 3) beside `g_rx[1]`'s
   coefficient store; detailed routing ends clean.
+- Two trials after run 35 (36a, 36b) kept the middle channel's own nets
+  (its taps and reference registers) in the channel instead of sending 22
+  of them through the west column or the east end. In 36b the transmit
+  reset path passed, but setup failed elsewhere (-0.324 ns at 6 endpoints,
+  the correlator's run control and the same BIST enable path), so the flow
+  stays as run 35 built it (runs/35_unit_address.rst).
 - Release 1.0, which needs SIGNOFF PASS.
 
 ### Sign-off runs of run 35
