@@ -57,7 +57,7 @@ What is open:
   - `g_tx[0].u_tx.bist_en_reg` into the half-cycle path to
     `g_tx[0].u_tx.u_mem_hb1.bist_men_q_reg` (-0.088 ns), through a
     `nor3_1` with a 0.89 ns slew.
-  The ECO stage repaired both on its own timing (4 cells upsized), and its
+  The ECO stage repaired both on its own timing (3, then 4 cells upsized), and its
   check rejected the result twice, since after its route fast-corner hold
   read -0.028 ns on a path whose data net it had not touched: its routes
   changed the capacitance of 1,898 nets, 127 of them clock nets, for 45
