@@ -39,11 +39,6 @@ module correlator #(
   import booth::*;
 
   logic               rst_n;
-  logic               bist_en;
-  logic               bist_men;
-  logic               bist_wen;
-  logic [7:0]         bist_addr;
-  logic               bist_data;
   logic               gclk;
   logic               gate_on;
   logic               refuse;
@@ -124,23 +119,8 @@ module correlator #(
     .rst_n     (rst_n)
   );
 
-  // Take the second stage of the BIST broadcast here, beside the macros, as the transmit
-  // paths do: the wrappers launch it on the falling edge, half a cycle after this register.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_en   <= 1'b0;
-      bist_men  <= 1'b0;
-      bist_wen  <= 1'b0;
-      bist_addr <= '0;
-      bist_data <= 1'b0;
-    end else begin
-      bist_en   <= bist_stage_en;
-      bist_men  <= bist_stage_men;
-      bist_wen  <= bist_stage_wen;
-      bist_addr <= bist_stage_addr;
-      bist_data <= bist_stage_data;
-    end
-  end
+  // The BIST broadcast's first stage goes on to the wrappers, each of which takes the second
+  // stage beside its macro.
 
   // Check a start. No run starts while any BIST group runs, whatever macros it
   // holds, so that the run's power never adds to a group's.
@@ -426,11 +406,11 @@ module correlator #(
     .rd_men     (rd_men),
     .rd_addr    (rd_addr),
     .dout       (acc_dout),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
+    .bist_stage_en   (bist_stage_en),
+    .bist_stage_men  (bist_stage_men),
+    .bist_stage_wen  (bist_stage_wen),
+    .bist_stage_addr (bist_stage_addr),
+    .bist_stage_data (bist_stage_data),
     .bist_clear (bist_clear),
     .bist_misr  (bist_misr),
     .bist_fail  (bist_fail)

@@ -51,11 +51,6 @@ module rx_path #(
 );
 
   logic                  rst_n;
-  logic                  bist_en;
-  logic                  bist_men;
-  logic                  bist_wen;
-  logic [7:0]            bist_addr;
-  logic                  bist_data;
   logic                  start;
   logic [4:0]            phase;
   logic                  gain_strobe;
@@ -92,23 +87,8 @@ module rx_path #(
     .rst_n     (rst_n)
   );
 
-  // Take the second stage of the BIST broadcast here, beside the macros, as the transmit
-  // paths do: the wrappers launch it on the falling edge, half a cycle after this register.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_en   <= 1'b0;
-      bist_men  <= 1'b0;
-      bist_wen  <= 1'b0;
-      bist_addr <= '0;
-      bist_data <= 1'b0;
-    end else begin
-      bist_en   <= bist_stage_en;
-      bist_men  <= bist_stage_men;
-      bist_wen  <= bist_stage_wen;
-      bist_addr <= bist_stage_addr;
-      bist_data <= bist_stage_data;
-    end
-  end
+  // The BIST broadcast's first stage goes on to the wrappers, each of which takes the second
+  // stage beside its macro.
 
   rx_cancel u_cancel (
     .clk          (clk),
@@ -227,11 +207,11 @@ module rx_path #(
     .rd_men     (hist_rd_men),
     .rd_addr    (hist_rd_addr),
     .dout       (hist_dout),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
+    .bist_stage_en   (bist_stage_en),
+    .bist_stage_men  (bist_stage_men),
+    .bist_stage_wen  (bist_stage_wen),
+    .bist_stage_addr (bist_stage_addr),
+    .bist_stage_data (bist_stage_data),
     .bist_clear (bist_clear),
     .bist_misr  (bist_misr[1]),
     .bist_fail  (bist_fail[1])
@@ -248,11 +228,11 @@ module rx_path #(
     .din        (store_din),
     .bmask      (store_bmask),
     .dout       (store_dout),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
+    .bist_stage_en   (bist_stage_en),
+    .bist_stage_men  (bist_stage_men),
+    .bist_stage_wen  (bist_stage_wen),
+    .bist_stage_addr (bist_stage_addr),
+    .bist_stage_data (bist_stage_data),
     .bist_clear (bist_clear),
     .bist_misr  (bist_misr[0]),
     .bist_fail  (bist_fail[0])

@@ -10,11 +10,11 @@ module sram_2p_256x16 (
   input  logic        rd_men,
   input  logic [7:0]  rd_addr,
   output logic [15:0] dout,
-  input  logic        bist_en,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic [7:0]  bist_addr,
-  input  logic        bist_data,
+  input  logic        bist_stage_en,
+  input  logic        bist_stage_men,
+  input  logic        bist_stage_wen,
+  input  logic [7:0]  bist_stage_addr,
+  input  logic        bist_stage_data,
   input  logic        bist_clear,
   output logic [31:0] bist_misr,
   output logic        bist_fail
@@ -22,6 +22,11 @@ module sram_2p_256x16 (
 
   logic        clk_n;
   logic        fall_rst_n;
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic [7:0]  bist_addr;
+  logic        bist_data;
   logic        wr_men_q;
   logic [7:0]  wr_addr_q;
   logic [15:0] wr_din_q;
@@ -58,6 +63,26 @@ module sram_2p_256x16 (
     .test_mode (test_mode),
     .rst_n     (fall_rst_n)
   );
+
+  // Take the second stage of the BIST broadcast here, beside the macro, so that the
+  // half-cycle paths into the falling-edge registers below stay inside the wrapper. The unit
+  // passes the first stage from the controller on; one stage per macro, and no cycle changes
+  // at any macro pin.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en   <= 1'b0;
+      bist_men  <= 1'b0;
+      bist_wen  <= 1'b0;
+      bist_addr <= '0;
+      bist_data <= 1'b0;
+    end else begin
+      bist_en   <= bist_stage_en;
+      bist_men  <= bist_stage_men;
+      bist_wen  <= bist_stage_wen;
+      bist_addr <= bist_stage_addr;
+      bist_data <= bist_stage_data;
+    end
+  end
 
   // launch every macro input on the falling edge for hold margin
   always_ff @(posedge clk_n or negedge fall_rst_n) begin

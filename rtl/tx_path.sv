@@ -28,12 +28,8 @@ module tx_path (
 );
 
   logic        rst_n;
+  logic        gate_rst_n;
   logic        hold;
-  logic        bist_en;
-  logic        bist_men;
-  logic        bist_wen;
-  logic [7:0]  bist_addr;
-  logic        bist_data;
   logic        bist_clear;
   logic [7:0][15:0] leak_coef;
   logic        gclk;
@@ -72,26 +68,27 @@ module tx_path (
     .rst_n     (rst_n)
   );
 
-  // Take the second stage of the BIST broadcast here, beside the macros, so that the
-  // broadcast crosses the west column and the T band in a cycle of its own. Hold and
-  // clear come from the controller's next state and keep their timing at the path.
+  // Release the clock gates' reset term from a stage of their own beside them. It takes the
+  // same core reset on the same edge as the unit's stage, so both release together; from the
+  // unit's stage the term crossed the unit's reset tree into a gate near the clock root and
+  // missed setup by 0.258 ns on routed run 35.
+  reset_stage u_gate_reset (
+    .clk       (clk),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (gate_rst_n)
+  );
+
+  // Take hold and clear from the controller's next state here, so that they cross the west
+  // column and the T band in a cycle of their own. The BIST broadcast's first stage goes on to
+  // the wrappers, each of which takes the second stage beside its macro.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold       <= 1'b0;
       bist_clear <= 1'b0;
-      bist_en    <= 1'b0;
-      bist_men   <= 1'b0;
-      bist_wen   <= 1'b0;
-      bist_addr  <= '0;
-      bist_data  <= 1'b0;
     end else begin
       hold       <= hold_next;
       bist_clear <= bist_clear_next;
-      bist_en    <= bist_stage_en;
-      bist_men   <= bist_stage_men;
-      bist_wen   <= bist_stage_wen;
-      bist_addr  <= bist_stage_addr;
-      bist_data  <= bist_stage_data;
     end
   end
 
@@ -164,7 +161,7 @@ module tx_path (
   // than 512 registers and the gated leaf trees stay shallow.
   clock_gate u_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (gate_on),
     .test_enable (test_mode),
     .gclk        (gclk)
@@ -172,7 +169,7 @@ module tx_path (
 
   clock_gate u_gate_back (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (gate_on),
     .test_enable (test_mode),
     .gclk        (gclk_back)
@@ -235,11 +232,11 @@ module tx_path (
     .din        (hb1_din),
     .bmask      (hb1_bmask),
     .dout       (hb1_dout),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
+    .bist_stage_en   (bist_stage_en),
+    .bist_stage_men  (bist_stage_men),
+    .bist_stage_wen  (bist_stage_wen),
+    .bist_stage_addr (bist_stage_addr),
+    .bist_stage_data (bist_stage_data),
     .bist_clear (bist_clear),
     .bist_misr  (bist_misr[0]),
     .bist_fail  (bist_fail[0])
@@ -255,11 +252,11 @@ module tx_path (
     .din        (hb2_din),
     .bmask      (hb2_bmask),
     .dout       (hb2_dout),
-    .bist_en    (bist_en),
-    .bist_men   (bist_men),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
+    .bist_stage_en   (bist_stage_en),
+    .bist_stage_men  (bist_stage_men),
+    .bist_stage_wen  (bist_stage_wen),
+    .bist_stage_addr (bist_stage_addr),
+    .bist_stage_data (bist_stage_data),
     .bist_clear (bist_clear),
     .bist_misr  (bist_misr[1]),
     .bist_fail  (bist_fail[1])
