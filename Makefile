@@ -286,6 +286,18 @@ GRT_SETUP_MARGIN        ?= 0.3
 GRT_ALLOW_CONGESTION    := 1
 # Keep the clock tree's double-width rule at global route
 CLOCK_NDR               := 1
+# Balance the clock tree on the global routes (flow/clock_balance.tcl): sinks are brought within
+# BALANCE_WINDOW_NS around the median latency, late subtrees hung on an earlier branch net within
+# BALANCE_REACH_UM (wire counted at BALANCE_WIRE_NS_PER_MM), early ones fed through buffers of about
+# BALANCE_FEED_NS each. The window keeps 0.2 ns of the 0.6 ns skew limit for the spread of 0.19 ns
+# between global-route and extracted latencies on run 35.
+CLOCK_BALANCE          ?= 1
+BALANCE_WINDOW_NS      := 0.4
+BALANCE_PASSES         := 3
+BALANCE_REACH_UM       := 500
+BALANCE_WIRE_NS_PER_MM := 0.2
+BALANCE_FEED_BUFFER    := sg13g2_buf_4
+BALANCE_FEED_NS        := 0.11
 # Detailed routing passes: run 30 stopped at its limit of 5 with 3 shorts left (46, 7 and 3 after
 # passes 3 to 5); the later passes work only around the markers left and take seconds
 ROUTE_END_ITER          := 20
@@ -317,7 +329,9 @@ CTS_SETTINGS    := MACROS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER
 ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ANTENNA_CELL \
                    GRT_ITERATIONS GRT_ALLOW_CONGESTION CLOCK_NDR GRT_REPAIR GRT_REPAIR_MARGIN GRT_SETUP_MARGIN SETUP_PASSES HOLD_MARGIN \
                    ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
-                   ANTENNA_ITERATIONS ANTENNA_DRT_PASSES ANTENNA_MARGIN MACRO_M4_INSET
+                   ANTENNA_ITERATIONS ANTENNA_DRT_PASSES ANTENNA_MARGIN MACRO_M4_INSET CLOCK_BALANCE \
+                   BALANCE_WINDOW_NS BALANCE_PASSES BALANCE_REACH_UM BALANCE_WIRE_NS_PER_MM BALANCE_FEED_BUFFER \
+                   BALANCE_FEED_NS
 ANTENNA_SETTINGS := MACROS ROUTE_THREADS ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN
 ECO_SETTINGS    := EXCEPTION_SDC ECO_HOLD_MARGIN ECO_SETUP_MARGIN MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ROUTE_END_ITER \
                    GRT_ALLOW_CONGESTION SETUP_PASSES HOLD_MARGIN ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN \
@@ -365,10 +379,10 @@ finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
 $(STAMPS)/cts: FORCE | $(DETAILED_DB)
-	$(call stamp,flow/cts.tcl flow/regions.tcl flow/repair_holds.tcl flow/wire_rc.tcl $(SDC) $(DETAILED_DB),$(CTS_SETTINGS) WIRE_CAP_SCALE)
+	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/regions.tcl flow/repair_holds.tcl flow/wire_rc.tcl $(SDC) $(DETAILED_DB),$(CTS_SETTINGS) WIRE_CAP_SCALE)
 
 $(STAMPS)/grt: FORCE | $(CTS_DB)
-	$(call stamp,flow/grt.tcl flow/regions.tcl flow/repair_holds.tcl flow/wire_rc.tcl $(SDC) $(CTS_DB),$(ROUTE_SETTINGS) WIRE_CAP_SCALE)
+	$(call stamp,flow/grt.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/regions.tcl flow/repair_holds.tcl flow/wire_rc.tcl $(SDC) $(CTS_DB),$(ROUTE_SETTINGS) WIRE_CAP_SCALE)
 
 $(STAMPS)/antenna: FORCE | $(GRT_DB)
 	$(call stamp,flow/antenna.tcl $(GRT_DB),$(ANTENNA_SETTINGS))

@@ -346,6 +346,23 @@ that exercises them yet.
        four paths), ``coef_limits``, ``correlator`` (accumulator reads);
        the sign-off's setup check on routed run 35 names no coefficient or
        accumulator endpoint
+   * - C14
+     - Two setup misses on routed run 35 came from one register feeding
+       loads far apart. Each transmit path's reset stage fed the enable of
+       its clock gates, which sit near the clock root, through the unit's
+       reset tree and a passage across rows A and B (-0.258 ns at
+       ``g_tx[1].u_tx.u_gate_back``). One BIST stage per unit fed the
+       falling-edge registers of two macros up to 1,250 um apart in half a
+       cycle (-0.088 ns at ``g_tx[0].u_tx.u_mem_hb1.bist_men_q_reg``).
+     - high
+     - The clock gates of each transmit path take their reset term from
+       a stage of their own (``u_gate_reset``), released by the same core
+       reset on the same edge as the unit's stage. Each SRAM wrapper takes
+       the BIST broadcast's second stage itself, beside its macro, and
+       the units pass the first stage on. No cycle changes at any macro
+       pin or at the port.
+     - ``reset_core``, ``bist_tx``, ``bist_rx``, ``correlator`` and the
+       gate-level BIST runs; the sign-off's setup check on routed run 37
 
 Locked limit against the plan
 -----------------------------

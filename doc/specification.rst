@@ -349,7 +349,9 @@ paths, the correlator, the BIST generator and the register bank's core
 side), so every core unit is released at the third rising edge of ``clk``
 after ``rst_n`` rises, and the first edge that can accept a sample or a
 request is the fourth. The stages are a pipeline after one synchronizer,
-so all units leave reset on the same edge. Inside each SRAM wrapper the
+so all units leave reset on the same edge. The clock gates of each transmit
+path take their reset term from a stage of their own beside them, fed by the
+same synchronizer, so they leave reset on that edge too. Inside each SRAM wrapper the
 falling-edge input registers are released by a further stage, one rising
 edge after their unit, from beside them. At the falling edge that this
 skips, the unit's requests are still at their reset values, so the macro
@@ -505,16 +507,16 @@ and the clock. Each is registered near both ends of its passage, so that no
 path crosses the rows in one cycle, except the transmit hold and clear.
 Those are loaded in each path from the BIST generator's next state, so that
 they keep their timing at the path, and are timed as one-cycle paths.
-Every receive path and the correlator also register the BIST first stage
-beside their own macros, because each wrapper launches the broadcast on the
-falling edge, half a cycle after the register that feeds it:
+Every SRAM wrapper registers the BIST first stage beside its own macro,
+because the wrapper launches the broadcast on the falling edge, half a cycle
+after the register that feeds it:
 
 ===========================  ====  ==========================================
 signal                       nets  registered at
 ===========================  ====  ==========================================
 slice request                23    register bank, slice
 slice read word              32    slice, register bank
-BIST first stage             13    BIST generator, each transmit path
+BIST first stage             13    BIST generator, each SRAM wrapper
 transmit hold and clear      4     each transmit path only
 transmit flags and overruns  6     wrappers and path, register bank
 reference buses              34    transmit path, history
@@ -640,6 +642,10 @@ The findings of the design review of this change are in
 which had kept its default of 8 and so accepted a lag base from 10 at every
 tap count (the ``correlator`` run at 10 taps failed on it). The netlist at
 ``TAPS = 8`` is the same.
+
+After run 35 the second BIST stage moved from each unit into each SRAM
+wrapper, and the transmit clock gates got their own reset stage (design
+review finding C14). No cycle changes at any macro pin or at the port.
 
 Modes
 -----

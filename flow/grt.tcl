@@ -28,14 +28,11 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0.0 -clock clk [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-proc report_corner_timing {tag} {
-  puts "Timing $tag"
-  foreach scene {slow fast} {
-    puts [format "  %-4s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %8.3f ns" $scene \
-      [sta::worst_slack -scene $scene -max] [sta::total_negative_slack -scene $scene -max] \
-      [sta::worst_slack -scene $scene -min] [sta::total_negative_slack -scene $scene -min]]
-  }
-}
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set max_fanout 8
 
 # Route on the cells' grid, with Metal2 and Metal3 kept light for the detailed router
 set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_SIGNAL_LAYER) \
@@ -102,19 +99,31 @@ puts "Global route: [congested_cells] congested cells, [expr {[clock seconds] - 
 estimate_parasitics -global_routing
 report_corner_timing "at global route"
 
-# Repair on the global routes: slew, capacitance and fanout of the nets that the routes made
-# longer, then setup and hold. Each repair is legalized and only the nets that it changed are
-# routed again. Repair leaves the clock nets alone.
 source [file join [file dirname [info script]] regions.tcl]
-proc legalize_and_reroute {options} {
-  global_route -start_incremental
+proc legalize_and_finish_route {options} {
   join_groups [ord::get_db_block]
   detailed_placement -max_displacement {2000 800}
   global_route -end_incremental {*}$options
   estimate_parasitics -global_routing
 }
+proc legalize_and_reroute {options} {
+  global_route -start_incremental
+  legalize_and_finish_route $options
+}
+set incremental [lsearch -all -inline -not -regexp $options {^-congestion_iterations$|^[0-9]+$}]
+
+# Balance the clock tree on the global routes, ahead of repair. On run 35 the sinks' latencies
+# on its global routes came within 0.19 ns of the extracted ones, while the tree's placement
+# estimate spread 0.37 ns against 0.98 ns extracted.
+if {$::env(CLOCK_BALANCE)} {
+  balance_clock_tree [list legalize_and_finish_route $incremental]
+  report_corner_timing "after balancing the clock tree"
+}
+
+# Repair on the global routes: slew, capacitance and fanout of the nets that the routes made
+# longer, then setup and hold. Each repair is legalized and only the nets that it changed are
+# routed again. Repair leaves the clock nets alone.
 if {$::env(GRT_REPAIR)} {
-  set incremental [lsearch -all -inline -not -regexp $options {^-congestion_iterations$|^[0-9]+$}]
 
   source [file join [file dirname [info script]] repair_holds.tcl]
   set held [release_for_repair [ord::get_db_block]]
