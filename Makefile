@@ -287,12 +287,16 @@ GRT_ALLOW_CONGESTION    := 1
 # Keep the clock tree's double-width rule at global route
 CLOCK_NDR               := 1
 # Balance the clock tree on the global routes (flow/clock_balance.tcl): sinks are brought within
-# BALANCE_WINDOW_NS around the median latency, late subtrees hung on an earlier branch net within
-# BALANCE_REACH_UM (wire counted at BALANCE_WIRE_NS_PER_MM), early ones fed through buffers of about
-# BALANCE_FEED_NS each. The window keeps 0.2 ns of the 0.6 ns skew limit for the spread of 0.19 ns
-# between global-route and extracted latencies on run 35.
+# BALANCE_WINDOW_NS, centred BALANCE_OFFSET_NS above the median latency, late subtrees hung on an
+# earlier branch net of a strong buffer within BALANCE_REACH_UM (wire counted at
+# BALANCE_WIRE_NS_PER_MM), early ones fed through buffers of about BALANCE_FEED_NS each. A pass that
+# does not narrow the spread is taken back. The window keeps 0.2 ns of the 0.6 ns skew limit for the
+# spread of 0.19 ns between global-route and extracted latencies on run 35. The offset lifts the
+# early end, since a gated subtree cannot come earlier than its gate: on run 35's global routes
+# the spread came to 0.609 ns without it and 0.436 ns with it (derated latencies).
 CLOCK_BALANCE          ?= 1
 BALANCE_WINDOW_NS      := 0.4
+BALANCE_OFFSET_NS      := 0.08
 BALANCE_PASSES         := 3
 BALANCE_REACH_UM       := 500
 BALANCE_WIRE_NS_PER_MM := 0.2
@@ -330,7 +334,7 @@ ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_
                    GRT_ITERATIONS GRT_ALLOW_CONGESTION CLOCK_NDR GRT_REPAIR GRT_REPAIR_MARGIN GRT_SETUP_MARGIN SETUP_PASSES HOLD_MARGIN \
                    ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
                    ANTENNA_ITERATIONS ANTENNA_DRT_PASSES ANTENNA_MARGIN MACRO_M4_INSET CLOCK_BALANCE \
-                   BALANCE_WINDOW_NS BALANCE_PASSES BALANCE_REACH_UM BALANCE_WIRE_NS_PER_MM BALANCE_FEED_BUFFER \
+                   BALANCE_WINDOW_NS BALANCE_OFFSET_NS BALANCE_PASSES BALANCE_REACH_UM BALANCE_WIRE_NS_PER_MM BALANCE_FEED_BUFFER \
                    BALANCE_FEED_NS
 ANTENNA_SETTINGS := MACROS ROUTE_THREADS ANTENNA_CELL ANTENNA_PASSES ANTENNA_MARGIN
 ECO_SETTINGS    := EXCEPTION_SDC ECO_HOLD_MARGIN ECO_SETUP_MARGIN MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ROUTE_END_ITER \

@@ -188,6 +188,10 @@ proc hang_late_nodes {tree nodes target low_limit high_limit} {
           [lsearch -exact $own $other] >= 0 || $other eq [dict get $node parent]} {
         continue
       }
+      set master [[[dict get $entry inst] getMaster] getName]
+      if {![regexp {^sg13g2_buf_(8|16)$} $master]} {
+        continue
+      }
       set output [tree_output [dict get $entry inst]]
       set loads [llength [input_iterms [$output getNet]]]
       if {[dict exists $taken $other]} {
@@ -226,6 +230,7 @@ proc hang_late_nodes {tree nodes target low_limit high_limit} {
     }
     lassign $best score other output gain length
     dict incr taken $other
+    lappend ::balance_undo [list hang $pin [$pin getNet]]
     $pin disconnect
     $pin connect [$output getNet]
     lappend lines [format "late   %-36s sinks %.3f to %.3f ns, input %.3f ns, hung on %s, %.3f ns earlier, %.0f um" \
@@ -265,6 +270,7 @@ proc feed_early_nodes {tree nodes low_limit high_limit} {
       $pin connect $net
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      lappend ::balance_undo [list feed $pin $buffer]
       incr ::balance_feeds
     }
     lappend lines [format "early  %-36s sinks %.3f to %.3f ns, %d feed buffers" \
@@ -274,6 +280,25 @@ proc feed_early_nodes {tree nodes low_limit high_limit} {
     puts $line
   }
   return $lines
+}
+
+# Take back the changes of a pass, latest first
+proc undo_balance {} {
+  foreach action [lreverse $::balance_undo] {
+    lassign $action kind pin item
+    if {$kind eq "hang"} {
+      $pin disconnect
+      $pin connect $item
+    } else {
+      set source [[$item findITerm A] getNet]
+      set net [$pin getNet]
+      $pin disconnect
+      $pin connect $source
+      odb::dbInst_destroy $item
+      odb::dbNet_destroy $net
+    }
+  }
+  set ::balance_undo {}
 }
 
 # Balance in passes, each judged on the global routes of the one before. The changes go in
@@ -297,12 +322,26 @@ proc balance_clock_tree {reroute} {
       $pass [llength $spans] $low $high [expr {$high - $low}] $target]
     puts $line
     puts $report $line
+
+    # Take a pass back that did not narrow the spread, and stop
+    if {$pass > 0 && $high - $low > $spread - 0.005} {
+      global_route -start_incremental
+      undo_balance
+      {*}$reroute
+      set line [format "pass %d taken back, spread %.3f ns against %.3f ns before it" $pass \
+        [expr {$high - $low}] $spread]
+      puts $line
+      puts $report $line
+      break
+    }
+    set spread [expr {$high - $low}]
+    set ::balance_undo {}
     if {$pass == $::env(BALANCE_PASSES)} {
       break
     }
     set half [expr {$::env(BALANCE_WINDOW_NS) / 2.0}]
-    set low_limit [expr {$target - $half}]
-    set high_limit [expr {$target + $half}]
+    set low_limit [expr {$target + $::env(BALANCE_OFFSET_NS) - $half}]
+    set high_limit [expr {$target + $::env(BALANCE_OFFSET_NS) + $half}]
     set late {}
     set early {}
     dict for {name node} $tree {
