@@ -551,7 +551,11 @@ clock gate drives more than 512 sinks. Each leaf buffer takes the smallest
 size that keeps the slew at its sinks within 0.12 ns at the slow corner, so
 the 16x buffers stay on the trunk. The budget at the slow corner is
 3.0 ns of insertion and 0.6 ns of skew over all core-clock sinks, SRAM clock
-pins included. ``reg_clk`` has a small tree at the west end.
+pins included. The tree is built and balanced on placement estimates, and
+balanced again on the global routes, whose latencies came within 0.19 ns of
+the extracted ones on run 35: a late subtree is moved to an earlier branch
+of its own tap or gate on the same side of rows A and B, and an early one
+gets buffers in front of it. ``reg_clk`` has a small tree at the west end.
 
 Clock gates (``sg13g2_slgcp_1``) sit on each coefficient bank, transmit
 path, the correlator and the BIST generator. The falling-edge registers in

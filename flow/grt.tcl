@@ -117,6 +117,12 @@ set incremental [lsearch -all -inline -not -regexp $options {^-congestion_iterat
 # estimate spread 0.37 ns against 0.98 ns extracted.
 if {$::env(CLOCK_BALANCE)} {
   balance_clock_tree [list legalize_and_finish_route $incremental]
+
+  # Estimate once from placement before the global routes again. Repair stopped on
+  # EST-0104 (inconsistent parasitics state) when it followed the balance's incremental routes
+  # directly, with the tree's new buffers and moved pins.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   report_corner_timing "after balancing the clock tree"
 }
 
