@@ -59,6 +59,8 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 35     66,737    routed, GDS, sign-off       +0.064     0.000      -0.024    2          0      2,025,985
 36a    66,737    global route, stopped       +0.077     not read   +0.044    49         n/a    not recorded
 36b    66,737    routed, GDS                 -0.123     -0.123     -0.064    7          0      2,026,081
+37     66,732    routed, GDS                 -0.118     -0.121     +0.006    15         0      2,033,787
+38     66,732    routed, GDS, sign-off       -0.098     -0.139     -0.030    15         0      2,033,108
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -112,7 +114,8 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``30_channel.rst`` (run 30, its ECO stage, and runs 31 and 32),
 ``33_wrapper_reset.rst`` (run 33), ``34_row_c_edge.rst`` (run 34, with
 the ECO stage on runs 33 and 34) and ``35_unit_address.rst`` (run 35, with
-the ECO stage on it, and the passage trials 36a and 36b).
+the ECO stage on it, and the passage trials 36a and 36b),
+``37_local_stages.rst`` (run 37) and ``38_clock_balance.rst`` (run 38).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
@@ -126,7 +129,7 @@ the routed delays of both corners, is in ``gls_bist.rst``, and the testbench at 
 Placement picture
 -----------------
 
-``im2c_placed.png`` shows the placement density of the last run (run 35),
+``im2c_placed.png`` shows the placement density of the last run (run 38),
 with the power grid hidden. Rows A and B are the upper macro row, row C the
 lower. ``im2c_routed.png`` shows its routed layout without supplies and fill
 cells (``make picture``).

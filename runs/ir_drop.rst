@@ -1,6 +1,30 @@
 Static IR drop at 1.25 times the power-virus power
 ==================================================
 
+Run 38, the clock tree balanced on the global routes
+----------------------------------------------------
+
+.. image:: ir_map.png
+
+On run 38 the own check ran inside ``make signoff`` at commit 24ff96a
+(``make check-ir``, power timed on the routed database with its
+``6_final.spef``, 792 s with the netlist simulator built in 436 s of it, on
+a machine shared with the sign-off command, the gate-level BIST and an ECO
+trial). It passes both rails:
+
+====  ==========  ==================  ==================================================
+rail  power set   worst drop          worst terminal
+====  ==========  ==================  ==================================================
+VDD   199.18 mW   7.67 mV, 0.639%     ``clkload196/VDD`` at (999.1, 169.6) um
+VSS   199.18 mW   7.71 mV, 0.643%     ``FILLER_160_4553/VSS`` at (2206.1, 627.5) um
+====  ==========  ==================  ==================================================
+
+The grid is the one of run 28. ``runs/ir_map.png`` is copied from
+``build/ir/ir_map.png`` of this run. The sign-off's ``ir`` check on the
+same layout reads 0.472% (5.67 mV) at the power-virus power, against its
+bar of 1.6%. ``make check-ir-bad`` failed at 12.5 times, as it must
+(6.393% and 6.428%).
+
 Run 35, the fresh build
 -----------------------
 

@@ -1,6 +1,28 @@
 Power virus and memory BIST power
 =================================
 
+Run 38
+------
+
+Inside ``make signoff`` of run 38 (commit 24ff96a), ``make check-power``
+passed all 7 checks on the routed database (netlist of 66,732 cells in the
+flow's synthesis) with its extracted ``6_final.spef`` in 237 s. The power
+virus draws 156.84 mW by the timer at the typical corner (159.34 mW with
+the SRAMs counted toggle by toggle). The BIST groups now clock the stage
+registers in all 13 wrappers (design review C14).
+
+====================  ====================  ==========
+window                power (counted)       against it
+====================  ====================  ==========
+``power_virus_rx17``  153.51 mW (155.84*)   -2.1%
+``power_virus_flat``  146.28 mW (148.79*)   -6.7%
+BIST group 0          138.76 mW (142.02*)   -11.5%
+BIST group 1          138.19 mW (141.45*)   -11.9%
+BIST group 2          140.84 mW (143.34*)   -10.2%
+BIST group 3          142.21 mW (144.70*)   -9.3%
+BIST group 4          144.65 mW (146.70*)   -7.8%
+====================  ====================  ==========
+
 Run 35
 ------
 

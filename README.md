@@ -13,113 +13,97 @@ implemented flat in IHP SG13G2 at 137 MHz.
 
 ![routed design](runs/im2c_routed.png)
 
-The picture is the routed layout of run 35 without the supply grid and fill
+The picture is the routed layout of run 38 without the supply grid and fill
 (`flow/picture.tcl`, as `make picture` runs it): the T band with both transmit paths at the top, macro
 rows A and B under it with the 160 um middle channel between A1/B1 and
 A2/B2, the M band, row C and the R band. The placement density of the same
 run is in `runs/im2c_placed.png`, and its IR map in `runs/ir_map.png`.
-Runs 30, 33 and 34 had no congested global-route cell, so they have no
-congestion map; run 35's two cells are in `runs/im2c_congestion_run35.png`
-(`make congestion-map`), and run 29's, with its 211 cells in the 100 um
-channel, is `runs/im2c_congestion_run29.png`.
+Run 38's 15 congested global-route cells are in
+`runs/im2c_congestion_run38.png` (`make congestion-map`); run 35's two are
+in `runs/im2c_congestion_run35.png`, and run 29's, with its 211 cells in
+the 100 um channel, in `runs/im2c_congestion_run29.png`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Run 35
-is the current layout (runs/35_unit_address.rst). It was built from an
-empty build folder in a fresh clone: `make THREADS=8 gds` at commit
-cb9a43f (14:04 to 15:18 on 2026-12-22), then, in the same clone, `make
-THREADS=8 SIGNOFF_JOBS=6 signoff` at commit 76c8ec7 (the sign-off command
-with `--record`, the views, the gate-level BIST and the own checks, 16:14
-to 16:41). The commits between cb9a43f and 76c8ec7 change no input of a
-stage up to the GDS, and make reran none: they change how the clock check
-measures skew, the ECO stage's rules (the stage stays off, `ECO=0`), the
-pending rows and the design review. The commits after 76c8ec7 add records
-and documents.
+The design is **not signed off**, and release 1.0 has not been made. Run 38
+is the current layout (runs/38_clock_balance.rst, with run 37 in
+runs/37_local_stages.rst). It was built in a fresh clone with an empty
+build folder by `make THREADS=8 gds`: the stages up to the clock tree at
+commit ba575d7 (from 21:23 on 2026-12-22), global routing and every later
+stage at commit 24ff96a (from 22:02, GDS at 23:12). The two commits differ
+only in `flow/grt.tcl`, so make reran global routing and what follows. A
+second fresh clone at 24ff96a, built from an empty folder by `make
+THREADS=8 gds` (22:02 to 23:48), gave the same routed netlist and DEF. `make THREADS=8 SIGNOFF_JOBS=6
+signoff` then ran in the first clone at commit 24ff96a (from 23:16).
 
-What is closed since run 34:
+What is closed since run 35:
 
-- The coefficient read paths: the register bank keeps one tap-number copy
-  per receive path and one accumulator-address copy in place of the one
-  word-address copy whose buffer tree missed setup by 0.419 ns at 22
-  endpoints (design review C13). No coefficient or accumulator endpoint
-  fails on run 35.
+- Both of run 35's setup misses (design review C14). The transmit clock
+  gates take their reset term from a stage of their own beside them, and
+  every SRAM wrapper takes the BIST broadcast's second stage beside its
+  macro. Neither path appears in run 37 or run 38.
+- The own clock rule: skew 0.50 ns and insertion 2.72 ns on the routed
+  parasitics (limits 0.6 and 3.0 ns), against 0.98 and 2.99 ns on run 35.
+  The global-route stage now balances the tree on the global routes
+  (`flow/clock_balance.tcl`), which spread the sinks over 0.884 ns before
+  the step and 0.435 ns after it.
+- Nets across rows A and B: 92 (run 35: 135).
 
 What is open:
 
-- Setup -0.258 ns at the slow corner in func and mbist, 2 endpoints:
-  - `g_tx[1].u_tx.u_reset_stage.stage_reg` into the enable of the clock
-    gate `g_tx[1].u_tx.u_gate_back.u_cell` (-0.258 ns). The gate runs the
-    clock during reset (`enable | ~rst_n`), so the transmit path's reset
-    reaches it, from the T band through a passage across rows A and B
-    whose exit `buf_2` drives 483 fF; the gate's clock pin lies near the
-    root of the tree, 1.54 ns before the launch register's.
-  - `g_tx[0].u_tx.bist_en_reg` into the half-cycle path to
-    `g_tx[0].u_tx.u_mem_hb1.bist_men_q_reg` (-0.088 ns), through a
-    `nor3_1` with a 0.89 ns slew.
-  The ECO stage repaired both on its own timing (3, then 4 cells upsized), and its
-  check rejected the result twice, since after its route fast-corner hold
-  read -0.028 ns on a path whose data net it had not touched: its routes
-  changed the capacitance of 1,898 nets, 127 of them clock nets, for 45
-  that it meant to change (runs/35_unit_address.rst).
-- The own clock rule: skew 0.98 ns against 0.6 ns on the routed parasitics
-  (insertion 2.99 ns). The sinks spread from 2.06 ns (the `g_tx[0]` tap's
-  tree) to 2.99 ns (`g_rx[0].u_rx.u_lms` leaves along the bottom edge at the
-  west end), against 0.37 ns on the tree's own estimate.
-- Global route ends with 2 congested cells (overflow 3) beside `g_rx[1]`'s
-  coefficient store; detailed routing ends clean.
-- Two trials after run 35 (36a, 36b) kept the middle channel's own nets
-  (its taps and reference registers) in the channel instead of sending 22
-  of them through the west column or the east end. In 36b the transmit
-  reset path passed, but setup failed elsewhere (-0.324 ns at 6 endpoints,
-  the correlator's run control and the same BIST enable path), so the flow
-  stays as run 35 built it (runs/35_unit_address.rst).
+- Setup -0.176 ns at the slow corner in func and mbist, 1 endpoint:
+  `g_rx[0].u_rx.u_history.wr_addr[1]_reg` to `wr_addr[2]_reg`, two
+  registers 30 um apart. Setup repair at global route put a chain of 47
+  `sg13g2_buf_1` between the incrementer and the register (runs 37 and 38
+  alike); the ECO stage tried on run 38 stopped its setup repair on that
+  chain (RSZ-0074).
+- Hold -0.008 ns at the fast corner in func, shift and mbist, 1 endpoint:
+  the scan path from the middle channel's fixed
+  `g_tx[1].u_tx.ref_data[11]_reg` into `g_rx[1].u_rx.u_lms.line[122]_reg/SCD`,
+  after the balance hung part of `g_tx[1]`'s gated tree 0.247 ns earlier.
+- One antenna violation: `net21729` on Metal3 into
+  `u_corr.u_mem_acc.bist_addr[5]_reg/D`, ratio 258 against 200, left by
+  the two diode passes after detailed routing.
+- Global route ends with 15 congested cells (overflow target missed);
+  detailed routing ends clean.
 - Release 1.0, which needs SIGNOFF PASS.
 
-### Sign-off runs of run 35
-
-`make THREADS=8 SIGNOFF_JOBS=6 signoff` ran in the fresh clone at commit
-76c8ec7 from 16:14 to 16:41 on 2026-12-22, after the GDS of 15:18. It ran
-the sign-off command (`-j 6`, `--record`, until 16:31), the gate-level BIST
-(6 of 6 steps, 1,630 s), its stuck-cell run (3 of 3, 1,585 s) and the own
-checks, and named one failed step, `check-clock` (the skew above). Before
-it, `signoff run --only slack -j 12` on the same build (87 s) gave the
-setup miss that `signoff/pending` lists. The release run followed on the
-same build from the same clone, once the record run had written
-`runs/signoff.csv`.
+### Sign-off runs of run 38
 
 | run | verdict | checks |
 |---|---|---|
-| `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), 16:14 to 16:31 | **SIGNOFF OPEN** | 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record (the 16 figures went to `runs/signoff.csv`) |
-| `signoff run signoff/im2c.toml --release -j 8`, 16:42 to 16:55 | **SIGNOFF FAIL** | 29 passed, the record check included (18 of 18 items against `runs/signoff.csv`); failed: slack, since the release bars admit no open item |
+| `signoff run --only slack -j 12` on run 38, 23:13 | OPEN | 55 of 60 items; setup -0.176 ns (1 endpoint), hold -0.008 ns (1 endpoint) |
+| `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), from 23:16 | **SIGNOFF FAIL** | 27 passed; failed: antenna (1 net); open: slack; the figures went to `runs/signoff.csv` |
 
-The checks that passed are lock, design, bench, size, structure, placement,
-coverage, antenna, crossings, equiv, grid, parasitics, electrical, corners,
-macros, exceptions, constrained, clocks, sdc, power, routing, ir, gatesim,
-mutants, rtl, lvs, drc and goals. Release 1.0 is therefore not made.
+The checks that passed are lock, design, size, bench, structure, placement,
+coverage, crossings, equiv, grid, electrical, parasitics, corners, lvs,
+routing, macros, drc, gatesim, power, clocks, constrained, exceptions, sdc,
+mutants, ir, rtl and goals. The antenna row was added to `signoff/pending`
+after that run, so a run now reads it as open. No release run was made on
+run 38, since the release bars admit no open item.
 
-The figures below come from run 35 (layout of commit cb9a43f, checks of commit 76c8ec7) unless their source names another run.
+The figures below come from run 38 (layout of commits ba575d7 and 24ff96a, checks of commit 24ff96a) unless their source names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained receive spacing | 16 cycles at most | 16 cycles | bench run `power_virus`, sign-off `bench` of run 35 |
-| receive latency | 4 cycles at most | 2 cycles | bench run `power_virus`, sign-off `bench` of run 35 |
+| sustained receive spacing | 16 cycles at most | 16 cycles | bench run `power_virus`, sign-off `bench` of run 38 |
+| receive latency | 4 cycles at most | 2 cycles | bench run `power_virus`, sign-off `bench` of run 38 |
 | receive spacing and latency at 10 and 12 taps | 16 and 4 cycles at most | 16 and 2 cycles (RTL) | `make check-taps`, runs/taps_10_12.rst |
-| cells | 64,000 planned, 1.5 times that in synthesis | 66,737 in the flow's synthesis (66,724 by the sign-off's count), size check passes | sign-off run of run 35 |
-| starting utilization | 53% of the frozen netlist | outline frozen at 53.0%; the current netlist starts at 53.71% of it (55.39% placed) | `make check-floorplan`, run 35 |
-| outline | 5:1, frozen | 4271.40 x 854.28 um | sign-off run of run 35 |
-| nets across rows A and B | 160 at most | 135 on the detailed placement (132 in run 34) | run 35, `make check-crossings` |
-| global routing | no overflow | 2 congested cells after repair (overflow 1 on Metal3 and 1 on Metal5 in each, beside `g_rx[1]`'s coefficient store): **not met** | run 35, `reports/congestion.rpt` |
-| detailed routing | no violations | 0 router violations after 8 passes and after both diode passes; 0 antenna violations | run 35 |
-| setup and hold, routed | met at slow and fast | setup -0.258 ns slow (2 endpoints); recovery, removal and hold met at every corner (hold +0.018 ns, fast): **not met**. OpenRCX in the flow, without the read-select multicycle: +0.064 / +0.158 / -0.024 ns | sign-off runs of run 35 |
-| clock skew / insertion, clk, routed parasitics | 0.6 ns / 3.0 ns | 0.98 ns / 2.99 ns over all sinks at the slow corner without the OCV derate (1.23 / 3.14 ns with it, the measure up to run 34): skew **not met** | run 35, `make check-clock` |
-| clock slew | 150 ps | 84 ps worst at the typical corner; port-register skew 0.313 ns (clk) and 0.028 ns (reg_clk) at the slow corner against 0.5 and 0.6 ns; sign-off `clocks` passes in every mode | sign-off run of run 35 |
-| slew, capacitance, fanout | Liberty's and the SDC's | no pin over (sign-off `electrical`, 28 of 28 items) | sign-off run of run 35 |
-| hold buffers | under 10% of cell area | 0.66% (524 cells) | run 35, `make check-clock` |
-| scan | 8 chains, no clock crossed, balanced by length | 8 chains pass the shift | run 35, `make check-scan` |
-| static IR drop at 1.25 x power-virus power | 2% per rail | VDD 0.634%, VSS 0.651% (197.67 mW); sign-off `ir` passes (0.467% at the power-virus power, bar 1.6%) | run 35, `make check-ir` |
-| power virus | highest candidate | 155.63 mW by the timer (158.13 mW with the SRAMs' own figures), above 152.32 and 145.15 mW (routed, extracted wires) | run 35, `make check-power` |
-| BIST group power | below the power virus | every group 8.0% or more below (routed, extracted wires) | run 35, `make check-power` |
+| cells | 64,000 planned, 1.5 times that in synthesis | 66,732 in the flow's synthesis (66,719 by the sign-off's count), size check passes | sign-off run of run 38 |
+| starting utilization | 53% of the frozen netlist | outline frozen at 53.0%; the current netlist starts at 53.79% of it (55.47% placed) | `make check-floorplan`, run 38 |
+| outline | 5:1, frozen | 4271.40 x 854.28 um | sign-off run of run 38 |
+| nets across rows A and B | 160 at most | 92 on the detailed placement (135 in run 35) | run 38, `make check-crossings` |
+| global routing | no overflow | 15 congested cells after repair (1 before repair): **not met** | run 38, `reports/congestion.rpt`, `runs/im2c_congestion_run38.png` |
+| detailed routing | no violations | 0 router violations after 4 passes and after both diode passes; 1 antenna violation left (`net21729`, ratio 258 against 200): **not met** | run 38, sign-off `antenna` |
+| setup and hold, routed | met at slow and fast | setup -0.176 ns slow (1 endpoint), hold -0.008 ns fast (1 endpoint); recovery and removal met at every corner: **not met**. OpenRCX in the flow, without the read-select multicycle: -0.098 / +0.106 / -0.030 ns | sign-off run of run 38 |
+| clock skew / insertion, clk, routed parasitics | 0.6 ns / 3.0 ns | 0.50 ns / 2.72 ns over all sinks at the slow corner without the OCV derate (0.98 / 2.99 ns in run 35) | run 38, `make check-clock` |
+| clock slew | 150 ps | 85 ps worst at the typical corner; port-register skew 0.218 ns at the slow corner against 0.5 ns; sign-off `clocks` passes in every mode | sign-off run of run 38 |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over (sign-off `electrical`, 28 of 28 items) | sign-off run of run 38 |
+| hold buffers | under 10% of cell area | 0.57% (453 cells) | run 38, `make check-clock` |
+| scan | 8 chains, no clock crossed, balanced by length | 8 chains pass the shift | run 38, `make check-scan` |
+| static IR drop at 1.25 x power-virus power | 2% per rail | VDD 0.639%, VSS 0.643% (199.18 mW); sign-off `ir` passes (0.472% at the power-virus power, bar 1.6%) | run 38, `make check-ir` |
+| power virus | highest candidate | 156.84 mW by the timer (159.34 mW with the SRAMs' own figures), above 153.51 and 146.28 mW (routed, extracted wires) | run 38, `make check-power` |
+| BIST group power | below the power virus | every group 7.8% or more below (routed, extracted wires) | run 38, `make check-power` |
 | memory BIST on the routed netlist | every group passes, signatures as the model | all five groups pass without delays and with the routed delays of the slow and fast corners at 137 MHz, every signature as the model; a stuck cell of macro 5 fails group 2 alone | run 35, `make check-gls`, `make check-gls-bad`, runs/gls_bist.rst |
 | hand-off views | built and checked | every view of doc/views.rst built; the abstract, the timing models of the three corners and the written SDC of the three modes pass their checks, and the written SDC of func and mbist carries the read-select multicycle; the SPEF is one extraction copied for each corner, since the kit ships one set of extraction rules; the IR maps are those at 1.25 times (the failing case writes its own to `build/ir/bad`) | run 35, `make views`, `make check-views` |
 | DRC, LVS | clean | DRC (main rules, 590 KLayout rules) clean. LVS clean: 213,160 instances, 82,890 nets and 445 ports compared, no open or short; the SRAMs are compared at their edges | sign-off run of run 35 |
