@@ -101,7 +101,7 @@ Sign-off runs
 ``signoff run signoff/im2c.toml --only slack -j 12`` on the routed build
 (133 s): 55 of 60 items passed, with the setup and hold misses above.
 
-``make THREADS=8 SIGNOFF_JOBS=6 signoff`` at commit 24ff96a, from 23:16:
+``make THREADS=8 SIGNOFF_JOBS=6 signoff`` at commit 24ff96a, 23:16 to 23:59:
 the sign-off command (``-j 6``, ``--record``) gave **SIGNOFF FAIL**, 27
 passed, failed: antenna, open: slack. The antenna check names one net,
 ``net21729`` on Metal3 into ``u_corr.u_mem_acc.bist_addr[5]_reg/D`` (ratio
@@ -109,8 +109,10 @@ passed, failed: antenna, open: slack. The antenna check names one net,
 (``Antenna violations after pass 2: 1``). The own checks passed: floorplan
 rules, crossings (92), scan (8 chains), the clock rule (skew 0.50 ns,
 insertion 2.72 ns), stacks, IR (VDD 0.639%, VSS 0.643% at 199.18 mW),
-power (7 of 7), the port across a core reset (675 cases), each with its
-failing case. Sign-off figures of the run: clock slew 85 ps, port-register
+power (7 of 7), the port across a core reset (675 cases), the views and
+their checks, the four-state and read-select multicycle checks, the
+gate-level BIST (6 of 6 steps) and its stuck-cell run (3 of 3), each with
+its failing case. make named one failed step, the sign-off command. Sign-off figures of the run: clock slew 85 ps, port-register
 skew 0.218 ns, DRC and LVS clean, IR 0.472% at the power-virus power.
 
 A second fresh clone at commit 24ff96a, built from an empty folder by

@@ -1,6 +1,22 @@
 Memory BIST on the routed netlist
 =================================
 
+Run 38
+------
+
+Inside ``make signoff`` of run 38, ``make check-gls`` and ``make
+check-gls-bad`` ran side by side on the routed netlist (``6_final.v``
+written at 23:10 on 2026-12-22 by the flow of commit 24ff96a, MD5
+cd3b8dfdc347), with the scripts of the same commit. Both passed:
+``check-gls`` 6 of 6 steps in 2,549 s and ``check-gls-bad`` 3 of 3 in
+2,493 s, on a machine shared with the sign-off command, the own checks, a
+second build and an ECO trial. Every group passes without delays and with
+the routed delays of the slow and fast corners at the 7.299 ns clock, and
+every signature matches the model, with the BIST broadcast's second stage
+now inside each wrapper. With one cell of macro 5 held stuck, group 2
+alone fails (``MISR[5]`` 0x346B7C5D against 0x0514F28B, its ``FAIL`` flag
+set).
+
 Run 35
 ------
 

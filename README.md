@@ -34,7 +34,9 @@ stage at commit 24ff96a (from 22:02, GDS at 23:12). The two commits differ
 only in `flow/grt.tcl`, so make reran global routing and what follows. A
 second fresh clone at 24ff96a, built from an empty folder by `make
 THREADS=8 gds` (22:02 to 23:48), gave the same routed netlist and DEF. `make THREADS=8 SIGNOFF_JOBS=6
-signoff` then ran in the first clone at commit 24ff96a (from 23:16).
+signoff` then ran in the first clone at commit 24ff96a (23:16 to 23:59)
+and named one failed step, the sign-off command; the gate-level BIST, the
+views and every own check passed.
 
 What is closed since run 35:
 
@@ -73,7 +75,7 @@ What is open:
 | run | verdict | checks |
 |---|---|---|
 | `signoff run --only slack -j 12` on run 38, 23:13 | OPEN | 55 of 60 items; setup -0.176 ns (1 endpoint), hold -0.008 ns (1 endpoint) |
-| `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), from 23:16 | **SIGNOFF FAIL** | 27 passed; failed: antenna (1 net); open: slack; the figures went to `runs/signoff.csv` |
+| `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), 23:16 to 23:42 | **SIGNOFF FAIL** | 27 passed; failed: antenna (1 net); open: slack; the figures went to `runs/signoff.csv` |
 
 The checks that passed are lock, design, size, bench, structure, placement,
 coverage, crossings, equiv, grid, electrical, parasitics, corners, lvs,
@@ -104,9 +106,9 @@ The figures below come from run 38 (layout of commits ba575d7 and 24ff96a, check
 | static IR drop at 1.25 x power-virus power | 2% per rail | VDD 0.639%, VSS 0.643% (199.18 mW); sign-off `ir` passes (0.472% at the power-virus power, bar 1.6%) | run 38, `make check-ir` |
 | power virus | highest candidate | 156.84 mW by the timer (159.34 mW with the SRAMs' own figures), above 153.51 and 146.28 mW (routed, extracted wires) | run 38, `make check-power` |
 | BIST group power | below the power virus | every group 7.8% or more below (routed, extracted wires) | run 38, `make check-power` |
-| memory BIST on the routed netlist | every group passes, signatures as the model | all five groups pass without delays and with the routed delays of the slow and fast corners at 137 MHz, every signature as the model; a stuck cell of macro 5 fails group 2 alone | run 35, `make check-gls`, `make check-gls-bad`, runs/gls_bist.rst |
-| hand-off views | built and checked | every view of doc/views.rst built; the abstract, the timing models of the three corners and the written SDC of the three modes pass their checks, and the written SDC of func and mbist carries the read-select multicycle; the SPEF is one extraction copied for each corner, since the kit ships one set of extraction rules; the IR maps are those at 1.25 times (the failing case writes its own to `build/ir/bad`) | run 35, `make views`, `make check-views` |
-| DRC, LVS | clean | DRC (main rules, 590 KLayout rules) clean. LVS clean: 213,160 instances, 82,890 nets and 445 ports compared, no open or short; the SRAMs are compared at their edges | sign-off run of run 35 |
+| memory BIST on the routed netlist | every group passes, signatures as the model | all five groups pass without delays and with the routed delays of the slow and fast corners at 137 MHz, every signature as the model; a stuck cell of macro 5 fails group 2 alone | run 38, `make check-gls`, `make check-gls-bad`, runs/gls_bist.rst |
+| hand-off views | built and checked | every view of doc/views.rst built; the abstract, the timing models of the three corners and the written SDC of the three modes pass their checks, and the written SDC of func and mbist carries the read-select multicycle; the SPEF is one extraction copied for each corner, since the kit ships one set of extraction rules; the IR maps are those at 1.25 times (the failing case writes its own to `build/ir/bad`) | run 38, `make views`, `make check-views` |
+| DRC, LVS | clean | DRC (main rules) clean; LVS clean (sign-off `lvs`, 12 of 12 items); the SRAMs are compared at their edges | sign-off run of run 38 |
 
 The cell count is about twice the 32,000-cell estimate, mostly because
 flops and multipliers in this kit are larger than the estimate assumed.
@@ -128,14 +130,14 @@ sign-off and is not part of this repository.
 | `make check-taps` | `power_virus`, `cancel` and `registers` with `TAPS` at 10 and 12, about a minute (runs/taps_10_12.rst). `make check-taps-bad` must fail it on a 15-cycle spacing limit |
 | `make check-gls FINAL=folder` | memory BIST on the routed netlist in a flow folder, without delays and with the routed delays of the slow and fast corners, about an hour with the three Icarus steps side by side (runs/gls_bist.rst). `make check-gls-bad` holds one SRAM cell stuck and must fail group 2 alone |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
-| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the routed database, or the ECO stage's with `ECO=1`. A fresh build to the GDS took 82 minutes at `THREADS=8` without the ECO stage in run 30, about 120 in run 33, about 125 in run 34 and 74 in run 35 (14:04 to 15:18), with the diode passes on the detailed routes |
+| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the routed database, or the ECO stage's with `ECO=1`. A fresh build to the GDS took 82 minutes at `THREADS=8` without the ECO stage in run 30, about 120 in run 33, about 125 in run 34, 74 in run 35 (14:04 to 15:18) and 106 for the second clone of run 38 (22:02 to 23:48, beside another build), with the diode passes on the detailed routes. The global-route stage balances the clock tree first (`CLOCK_BALANCE=1`, runs/38_clock_balance.rst) |
 | `make check-eco-bad` | the ECO stage's before-and-after check on worse figures, which must fail it. The check fails a slack that was met and turns negative, a missed one that gets worse by more than a picosecond, and any count that rises |
 | `make check-crossings` | nets across macro rows A and B on the detailed placement, limit 160. `make check-crossings-bad` must fail at a limit of 20 |
 | `make congestion-map` | the congested global-route cells over the macros, `runs/im2c_congestion.png`; it fails when global routing left no congestion report |
 | `make check-stacks` | every Metal1 rail meets a stack to TopMetal1 at least every 140 um. `make check-stacks-bad` must fail at 60 um |
 | `make check-clock` | skew, insertion and hold-buffer area on the routed database with its extracted parasitics. Skew and insertion are the latency spread and the longest latency at the slow corner without the SDC's 5% OCV derate; the derated spread is printed for information (before run 35 the check judged that one). `make check-clock-bad` must fail at a skew limit of 0.1 ns |
 | `make views`, `make check-views` | the hand-off views of doc/views.rst and their checks, each with a `-bad` target |
-| `make signoff` | the GDS, then side by side the sign-off command (`SIGNOFF_JOBS` cores), the gate-level BIST with and without a stuck cell, and the project's own checks with the views; it names every step that failed. The sign-off command writes its figures to `runs/signoff.csv` (`--record`; `SIGNOFF_RECORD=` leaves that out). 60 minutes after the GDS in run 34, 27 in run 35 |
+| `make signoff` | the GDS, then side by side the sign-off command (`SIGNOFF_JOBS` cores), the gate-level BIST with and without a stuck cell, and the project's own checks with the views; it names every step that failed. The sign-off command writes its figures to `runs/signoff.csv` (`--record`; `SIGNOFF_RECORD=` leaves that out). 60 minutes after the GDS in run 34, 27 in run 35, 43 in run 38 (beside a build and an ECO trial) |
 | `make picture` | the picture of the routed layout, `runs/im2c_routed.png` |
 | `make check-power` | power virus and BIST group power on the final database and its parasitics (`tests/power/run.sh`): about 8 minutes to build the netlist simulator, 4 to 6 for the nine windows (runs/power_virus.rst) |
 | `make check-vcd-codes` | the VCD code rename that both scripts apply before `read_vcd`, on two cases that fail without it |
