@@ -75,7 +75,7 @@ What is open:
 | run | verdict | checks |
 |---|---|---|
 | `signoff run --only slack -j 12` on run 38, 23:13 | OPEN | 55 of 60 items; setup -0.176 ns (1 endpoint), hold -0.008 ns (1 endpoint) |
-| `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), 23:16 to 23:42 | **SIGNOFF FAIL** | 27 passed; failed: antenna (1 net); open: slack; the figures went to `runs/signoff.csv` |
+| `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), 23:16 to 23:45 | **SIGNOFF FAIL** | 27 passed; failed: antenna (1 net); open: slack; the figures went to `runs/signoff.csv` |
 
 The checks that passed are lock, design, size, bench, structure, placement,
 coverage, crossings, equiv, grid, electrical, parasitics, corners, lvs,
