@@ -115,6 +115,15 @@ gate-level BIST (6 of 6 steps) and its stuck-cell run (3 of 3), each with
 its failing case. make named one failed step, the sign-off command. Sign-off figures of the run: clock slew 85 ps, port-register
 skew 0.218 ns, DRC and LVS clean, IR 0.472% at the power-virus power.
 
+In the second fresh clone (below), at commit d1f0410, which adds the
+antenna row to ``signoff/pending`` and changes no input of a stage, ``make
+THREADS=8 SIGNOFF_JOBS=6 signoff`` ran the sign-off command from 23:49 to
+00:10: **SIGNOFF OPEN**, 27 passed, open: antenna and slack, with the same
+figures (its ``--record`` left ``runs/signoff.csv`` unchanged). ``signoff
+run signoff/im2c.toml --release -j 4`` on the same build, 23:59 to 00:26:
+**SIGNOFF FAIL**, 28 passed with the record check (18 of 18 items), failed:
+antenna and slack.
+
 A second fresh clone at commit 24ff96a, built from an empty folder by
 ``make THREADS=8 gds`` from 22:02 to 23:48, gave the same ``6_final.v``
 and ``6_final.def`` (MD5 cd3b8dfdc347 and 833883c646e7) as run 38.
@@ -133,7 +142,6 @@ check rejected it, as on run 35.
 What was not checked
 --------------------
 
-* The release run (``--release``) was not made on run 38 at commit 24ff96a.
 * The 15 congested global-route cells were not examined beyond the map.
 * The balance step's wire figure (0.2 ns per mm) and reach (500 um) were
   set from run 35's global routes and not tuned further.
