@@ -33,8 +33,8 @@ commit ba575d7 (from 21:23 on 2026-12-22), global routing and every later
 stage at commit 24ff96a (from 22:02, GDS at 23:12). The two commits differ
 only in `flow/grt.tcl`, so make reran global routing and what follows. A
 second fresh clone at 24ff96a, built from an empty folder by `make
-THREADS=8 gds` (22:02 to 23:48), gave the same routed netlist and DEF. `make THREADS=8 SIGNOFF_JOBS=6
-signoff` then ran in the first clone at commit 24ff96a (23:16 to 23:59)
+THREADS=8 gds` (22:02 to 23:48), gave the same routed netlist and DEF. `make THREADS=8
+SIGNOFF_JOBS=6 signoff` then ran in the first clone at commit 24ff96a (23:16 to 23:59)
 and named one failed step, the sign-off command; the gate-level BIST, the
 views and every own check passed.
 
@@ -76,7 +76,6 @@ What is open:
 |---|---|---|
 | `signoff run --only slack -j 12` on run 38, 23:13 | OPEN | 55 of 60 items; setup -0.176 ns (1 endpoint), hold -0.008 ns (1 endpoint) |
 | `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), 23:16 to 23:45 | **SIGNOFF FAIL** | 27 passed; failed: antenna (1 net); open: slack; the figures went to `runs/signoff.csv` |
-
 | `make THREADS=8 SIGNOFF_JOBS=6 signoff` in the second fresh clone at commit d1f0410 (the stages of 24ff96a, up to date), sign-off command 23:49 to 00:10 | **SIGNOFF OPEN** | 27 passed; open: antenna, slack (both now in `signoff/pending`); its record left `runs/signoff.csv` unchanged |
 | `signoff run signoff/im2c.toml --release -j 4` on that second clone, 23:59 to 00:25 | **SIGNOFF FAIL** | 28 passed, the record check included (18 of 18 items against `runs/signoff.csv`); failed: antenna, slack, since the release bars admit no open item |
 
