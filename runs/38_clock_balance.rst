@@ -120,7 +120,7 @@ antenna row to ``signoff/pending`` and changes no input of a stage, ``make
 THREADS=8 SIGNOFF_JOBS=6 signoff`` ran the sign-off command from 23:49 to
 00:10: **SIGNOFF OPEN**, 27 passed, open: antenna and slack, with the same
 figures (its ``--record`` left ``runs/signoff.csv`` unchanged), and make
-reported every step passed by 00:37, the gate-level BIST, the views and the
+reported every step passed by 00:24, the gate-level BIST, the views and the
 own checks included. ``signoff
 run signoff/im2c.toml --release -j 4`` on the same build, 23:59 to 00:25:
 **SIGNOFF FAIL**, 28 passed with the record check (18 of 18 items), failed:

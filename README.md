@@ -76,7 +76,7 @@ What is open:
 |---|---|---|
 | `signoff run --only slack -j 12` on run 38, 23:13 | OPEN | 55 of 60 items; setup -0.176 ns (1 endpoint), hold -0.008 ns (1 endpoint) |
 | `signoff run signoff/im2c.toml -j 6 --record` (in `make signoff`), 23:16 to 23:45 | **SIGNOFF FAIL** | 27 passed; failed: antenna (1 net); open: slack; the figures went to `runs/signoff.csv` |
-| `make THREADS=8 SIGNOFF_JOBS=6 signoff` in the second fresh clone at commit d1f0410 (the stages of 24ff96a, up to date), sign-off command 23:49 to 00:10, the whole run to 00:37 | **SIGNOFF OPEN** | 27 passed; open: antenna, slack (both now in `signoff/pending`); its record left `runs/signoff.csv` unchanged; make reported every step passed, the gate-level BIST, the views and the own checks included |
+| `make THREADS=8 SIGNOFF_JOBS=6 signoff` in the second fresh clone at commit d1f0410 (the stages of 24ff96a, up to date), sign-off command 23:49 to 00:10, the whole run to 00:24 | **SIGNOFF OPEN** | 27 passed; open: antenna, slack (both now in `signoff/pending`); its record left `runs/signoff.csv` unchanged; make reported every step passed, the gate-level BIST, the views and the own checks included |
 | `signoff run signoff/im2c.toml --release -j 4` on that second clone, 23:59 to 00:25 | **SIGNOFF FAIL** | 28 passed, the record check included (18 of 18 items against `runs/signoff.csv`); failed: antenna, slack, since the release bars admit no open item |
 
 The checks that passed are lock, design, size, bench, structure, placement,
