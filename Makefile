@@ -283,6 +283,13 @@ GRT_REPAIR_MARGIN       ?= 40
 # capacitance by 1.12. With 0, run 30 missed setup by 0.744 ns at 47 endpoints; with 0.3, run 32
 # missed it by 0.185 ns at 3.
 GRT_SETUP_MARGIN        ?= 0.3
+# Hold slack in ns that repair at global route aims above zero. The clock balance times the tree
+# on global routes; with 0.05, run 38's fast-corner hold read 0.047 ns at global route and
+# -0.008 ns extracted, at g_tx[1].u_tx.ref_data[11]_reg to g_rx[1].u_rx.u_lms.line[122]_reg/SCD.
+GRT_HOLD_MARGIN         ?= 0.1
+# Setup repair's serial buffer chains are taken out where each buffer stands within this distance
+# (um) of the one that drives it (flow/repair_holds.tcl)
+CHAIN_REACH_UM          := 50
 GRT_ALLOW_CONGESTION    := 1
 # Keep the clock tree's double-width rule at global route
 CLOCK_NDR               := 1
@@ -316,8 +323,10 @@ ANTENNA_PASSES  := 3
 # Percent of the ratio kept in hand at global route: with 10, detailed routing's own layer
 # choices left 25 nets over the rule in run 29
 ANTENNA_MARGIN  := 30
-# Diode repair on the detailed routes, each pass followed by an incremental detailed route
-ANTENNA_DRT_PASSES := 2
+# Diode repair on the detailed routes, each pass followed by an incremental detailed route. Run 38's
+# two passes (17 and 2 diodes) left net21729 at ratio 258 against 200 on Metal3; passes stop once
+# none is left
+ANTENNA_DRT_PASSES := 4
 
 # Finishing, with the flow's OpenRCX rules, since the kit ships none
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -332,6 +341,7 @@ CTS_SETTINGS    := MACROS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER
                    CTS_CLOCK_RES_SCALE
 ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ANTENNA_CELL \
                    GRT_ITERATIONS GRT_ALLOW_CONGESTION CLOCK_NDR GRT_REPAIR GRT_REPAIR_MARGIN GRT_SETUP_MARGIN SETUP_PASSES HOLD_MARGIN \
+                   GRT_HOLD_MARGIN CHAIN_REACH_UM \
                    ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
                    ANTENNA_ITERATIONS ANTENNA_DRT_PASSES ANTENNA_MARGIN MACRO_M4_INSET CLOCK_BALANCE \
                    BALANCE_WINDOW_NS BALANCE_OFFSET_NS BALANCE_PASSES BALANCE_REACH_UM BALANCE_WIRE_NS_PER_MM BALANCE_FEED_BUFFER \

@@ -145,15 +145,18 @@ if {$::env(GRT_REPAIR)} {
   foreach {step command} [list design [list repair_design_around_fixed $held {*}$margins] \
       setup [list repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(SETUP_PASSES) \
         -skip_buffer_removal -verbose] \
-      hold [list repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose]] {
+      hold [list repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose]] {
     if {[catch $command message]} {
       puts "REPAIR STOPPED: $step repair at global route ended early: $message"
     }
-    if {$step ne "setup"} {
-      restore_fixed_sizes $held
-      legalize_and_reroute $incremental
-      report_corner_timing "after $step repair at global route"
+    # Setup repair's serial buffer chains go before its buffers are routed, and hold repair
+    # then times the new buffers on their global routes, not on placement estimates
+    if {$step eq "setup"} {
+      remove_buffer_chains [ord::get_db_block] $::env(CHAIN_REACH_UM)
     }
+    restore_fixed_sizes $held
+    legalize_and_reroute $incremental
+    report_corner_timing "after $step repair at global route"
   }
   restore_after_repair $held
   report_port_buffers [ord::get_db_block] "after repair at global route"

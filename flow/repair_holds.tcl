@@ -204,3 +204,70 @@ proc report_port_buffers {block tag} {
   puts "Ports $tag: $ports, without a buffer: [llength $open]\
     [lrange [lmap bterm $open {$bterm getName}] 0 9]"
 }
+
+# Serial chains of buffers that setup repair's rebuffering builds: buffers named rebuffer*, each
+# the only load of the one before it and within reach_um of it. Run 38 kept one chain of 47
+# sg13g2_buf_1 within 40 um between g_rx[0].u_rx.u_history's write-address incrementer and
+# wr_addr[2]_reg, which then missed setup by 0.176 ns at sign-off. In a chain of three or more,
+# the first buffer (which isolates the driver) and the last (which drives the load) stay and
+# those between, which only add delay, are removed. Returns the number removed; the chains and
+# the longest are written to the log.
+proc remove_buffer_chains {block reach_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set next [dict create]
+  set fed [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] ||
+        ![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match rebuffer* [$driver getName]] ||
+        ![regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] ax ay
+    lassign [$driver getLocation] bx by
+    if {(abs($ax - $bx) + abs($ay - $by)) / double($dbu) <= $reach_um} {
+      dict set next [$driver getName] [$inst getName]
+      dict set fed [$inst getName] 1
+    }
+  }
+  set removed {}
+  set chains 0
+  set longest 0
+  dict for {head first} $next {
+    if {[dict exists $fed $head]} {
+      continue
+    }
+    set chain [list $head]
+    set name $head
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    set longest [expr {max($longest, [llength $chain])}]
+    if {[llength $chain] >= 3} {
+      incr chains
+      lappend removed {*}[lrange $chain 1 end-1]
+    }
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  puts "Buffer chains of setup repair: $chains chains of three or more, longest $longest,\
+    [llength $removed] buffers removed"
+  return [llength $removed]
+}
