@@ -269,10 +269,13 @@ SETUP_PASSES         := 1000
 # Routing
 MIN_ROUTE_LAYER := Metal2
 ROUTE_THREADS   := 8
-# Global routing has had no overflow since run 30. These settings still let a layout go on to
+# Congestion passes of the global router: a full route of run 38's repaired database ended with
+# 1 congested cell after 10 and none after 30. These settings still let a layout go on to
 # detailed routing, finishing and sign-off with overflow or router violations left in it, each
 # then listed in signoff/pending.
-GRT_ITERATIONS          := 10
+GRT_ITERATIONS          := 30
+# Route every net globally again after repair at global route (flow/grt.tcl)
+GRT_FINAL_ROUTE         := 1
 # Repair slew, capacitance, setup and hold on the global routes, with incremental rerouting.
 # Percent of slew and capacitance kept in hand: with 25, run 30 left 9 capacitance pins over at
 # the sign-off; with 40, run 32 left none.
@@ -341,7 +344,7 @@ CTS_SETTINGS    := MACROS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER
                    CTS_CLOCK_RES_SCALE
 ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ANTENNA_CELL \
                    GRT_ITERATIONS GRT_ALLOW_CONGESTION CLOCK_NDR GRT_REPAIR GRT_REPAIR_MARGIN GRT_SETUP_MARGIN SETUP_PASSES HOLD_MARGIN \
-                   GRT_HOLD_MARGIN CHAIN_REACH_UM \
+                   GRT_HOLD_MARGIN CHAIN_REACH_UM GRT_FINAL_ROUTE \
                    ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
                    ANTENNA_ITERATIONS ANTENNA_DRT_PASSES ANTENNA_MARGIN MACRO_M4_INSET CLOCK_BALANCE \
                    BALANCE_WINDOW_NS BALANCE_OFFSET_NS BALANCE_PASSES BALANCE_REACH_UM BALANCE_WIRE_NS_PER_MM BALANCE_FEED_BUFFER \

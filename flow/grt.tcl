@@ -84,14 +84,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Metal4 obstructions inside macros: $m4_blocked"
 
+# The router writes its congestion report only when it leaves congestion, so each count reads
+# a report of its own route
+file delete -force $::env(REPORT_DIR)/congestion.rpt
 global_route {*}$options
 proc congested_cells {} {
-  set congested 0
-  if {[file exists $::env(REPORT_DIR)/congestion.rpt]} {
-    set stream [open $::env(REPORT_DIR)/congestion.rpt]
-    set congested [regexp -all -line {^violation type} [read $stream]]
+  set report $::env(REPORT_DIR)/congestion.rpt
+  if {![file exists $report]} {
+    set stream [open $report w]
+    puts $stream "# global_route wrote no congestion report: no congested cell"
     close $stream
   }
+  set stream [open $report]
+  set congested [regexp -all -line {^violation type} [read $stream]]
+  close $stream
   return $congested
 }
 puts "Global route: [congested_cells] congested cells, [expr {[clock seconds] - $start}] s"
@@ -103,6 +109,7 @@ source [file join [file dirname [info script]] regions.tcl]
 proc legalize_and_finish_route {options} {
   join_groups [ord::get_db_block]
   detailed_placement -max_displacement {2000 800}
+  file delete -force $::env(REPORT_DIR)/congestion.rpt
   global_route -end_incremental {*}$options
   estimate_parasitics -global_routing
 }
@@ -165,6 +172,18 @@ if {$::env(GRT_REPAIR)} {
     [expr {[clock seconds] - $start}] s from the start"
   puts "Slew and capacitance violations after repair: [sta::max_slew_violation_count] and\
     [sta::max_capacitance_violation_count]"
+}
+
+# Route every net globally once more after repair. Repair's incremental routes keep the overflow
+# they make: run 38 had 1 congested cell before repair and 15 after it, while a full route of its
+# repaired database with 30 congestion passes ended with none (10 passes left 1).
+if {$::env(GRT_FINAL_ROUTE)} {
+  file delete -force $::env(REPORT_DIR)/congestion.rpt
+  global_route {*}$options
+  estimate_parasitics -global_routing
+  puts "Final global route: [congested_cells] congested cells,\
+    [expr {[clock seconds] - $start}] s from the start"
+  report_corner_timing "after the final global route"
 }
 
 # Repair antennas on the global routes. Each pass reroutes the repaired nets through the
