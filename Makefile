@@ -269,13 +269,16 @@ SETUP_PASSES         := 1000
 # Routing
 MIN_ROUTE_LAYER := Metal2
 ROUTE_THREADS   := 8
-# Congestion passes of the global router: a full route of run 38's repaired database ended with
-# 1 congested cell after 10 and none after 30. These settings still let a layout go on to
+# Congestion passes of the global router. A full route of run 38's repaired database ended with 1
+# congested cell after 10 passes and none after 30, but with 30 the first route of the next
+# attempt left 2 cells where 10 had left 1. These settings still let a layout go on to
 # detailed routing, finishing and sign-off with overflow or router violations left in it, each
 # then listed in signoff/pending.
-GRT_ITERATIONS          := 30
-# Route every net globally again after repair at global route (flow/grt.tcl)
-GRT_FINAL_ROUTE         := 1
+GRT_ITERATIONS          := 10
+# Route every net globally again after repair at global route (flow/grt.tcl). Off: in the first
+# attempt of run 39 the full route moved the balanced clock tree's wires, fast-corner hold fell
+# from +0.052 to -0.351 ns (TNS -31 ns), and 7 cells stayed congested.
+GRT_FINAL_ROUTE         := 0
 # Repair slew, capacitance, setup and hold on the global routes, with incremental rerouting.
 # Percent of slew and capacitance kept in hand: with 25, run 30 left 9 capacitance pins over at
 # the sign-off; with 40, run 32 left none.

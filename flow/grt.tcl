@@ -27,6 +27,13 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0.0 -clock clk [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+# For the same reason the scan data inputs are left out of setup here. Timed at the core period,
+# and at half of it into the wrappers' falling-edge flops, they held hold repair back on the scan
+# paths (run 39's first attempt: "Unable to repair all hold checks within margin" at +0.052 ns
+# against 0.1 ns) and read as setup misses that the sign-off's func mode, with scan_en at 0, does
+# not have, such as scan_in[3] to g_rx[2].u_rx.u_mem_coef.bist_addr_q[4]_reg/SCD. The sign-off
+# times them in shift mode.
+set_false_path -setup -to [get_pins -hierarchical */SCD]
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
