@@ -39,6 +39,9 @@ foreach sdc $::env(EXCEPTION_SDC) {
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0.0 -clock clk [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+# The scan data inputs are left out of setup as well, as at global route (flow/grt.tcl): the
+# sign-off times them in shift mode only
+set_false_path -setup -to [get_pins -hierarchical */SCD]
 
 # Time on the extracted parasitics of each corner. Nets that repair changes are estimated from
 # placement until the layout is extracted again.
