@@ -1,0 +1,101 @@
+Run 39: setup repair's buffer chains removed, hold margin at global route, diode passes
+======================================================================================
+
+Run 39 takes run 38's RTL, placement and clock tree (the stages up to the
+clock tree are byte for byte run 38's: ``4_cts.odb`` has the same MD5) and
+changes the global-route stage and the diode passes after detailed routing.
+It was first built in a copy of run 38's build folder by ``make THREADS=8
+gds`` at commit e2143c2 (global route from 02:22 on 2026-12-23, GDS at
+03:28), and in a fresh clone with an empty build folder at the same commit
+(see the README for its sign-off runs).
+
+Causes
+------
+
+Run 38 left three items open at the sign-off (runs/38_clock_balance.rst):
+
+* Setup -0.176 ns through a chain of 47 ``sg13g2_buf_1`` between the
+  write-address incrementer of ``g_rx[0].u_rx.u_history`` and
+  ``wr_addr[2]_reg``, made by setup repair's rebuffering at global route.
+  On run 38's global-route database, 7 chains of two or more buffers named
+  ``rebuffer*`` feed each other one to one; 4 have three or more members
+  (47, 31, 4 and 3), each within 37 by 27 um.
+* Hold -0.008 ns at the fast corner on the scan path
+  ``g_tx[1].u_tx.ref_data[11]_reg`` to ``g_rx[1].u_rx.u_lms.line[122]_reg/SCD``,
+  where global route had read +0.047 ns after hold repair with its 0.05 ns
+  margin.
+* One antenna net, ``net21729`` (ratio 258 against 200 on Metal3), left
+  after the two diode passes that follow detailed routing.
+
+Changes
+-------
+
+``flow/grt.tcl`` and ``flow/repair_holds.tcl``:
+
+* After setup repair, ``remove_buffer_chains`` finds the chains of buffers
+  named ``rebuffer*``, each the only load of the one before it and within
+  ``CHAIN_REACH_UM`` (50 um) of it, and in each chain of three or more keeps
+  the first and the last buffer and removes those between.
+* Setup repair's changes are legalized and routed incrementally before hold
+  repair, so that hold repair times the new buffers on their global routes.
+* Hold repair at global route aims at ``GRT_HOLD_MARGIN`` (0.1 ns) instead
+  of the clock tree stage's 0.05 ns.
+* The scan data inputs (``SCD``) are out of setup during repair. With the
+  scan enable free at global route, they were timed at the core period, and
+  at half of it into the wrappers' falling-edge flip-flops, which the
+  sign-off's func mode (scan enable at 0) does not time; the sign-off times
+  them in shift mode at 40 ns.
+* The congestion count of each route reads that route's own report: the
+  router writes none when it leaves no congestion, and the count had read
+  the report of an earlier route.
+
+``Makefile``: ``ANTENNA_DRT_PASSES`` 4 (was 2); passes stop once no
+violation is left.
+
+A first attempt at commit 861e914 also routed every net globally again
+after repair, with 30 congestion passes (a full route of run 38's repaired
+database had ended with no congested cell). It moved the balanced clock
+tree's wires: fast-corner hold fell from +0.052 to -0.351 ns (TNS -31 ns)
+and 7 cells stayed congested, and its first route, with 30 passes, left 2
+congested cells where 10 had left 1. The attempt was stopped before
+detailed routing; that final route is off (``GRT_FINAL_ROUTE`` 0) and the
+router has 10 passes again. In the same attempt hold repair stopped at
++0.052 ns against its 0.1 ns margin ("Unable to repair all hold checks
+within margin"), and setup read -0.782 ns after it on a scan path into a
+falling-edge flip-flop, which led to the scan data change above.
+
+Results
+-------
+
+=================================================  ==================  ==================
+figure                                             run 38              run 39
+=================================================  ==================  ==================
+buffers removed from chains at global route        none                77 (4 chains,
+                                                                       longest 47)
+setup / hold slow / hold fast at global route,     -0.819 / +0.169 /   +0.089 / +0.216 /
+after repair                                       +0.047 ns           +0.067 ns
+global route, congested cells first / after        1 / 15              1 / 14
+repair
+antenna violations after detailed routing, then    14, 2, 1            17, 2, 1, 0
+after each diode pass
+detailed-router violations                         0                   0
+OpenRCX setup / hold fast (flow)                   -0.098 / -0.030 ns  -0.060 / +0.018 ns
+sign-off ``--only slack,antenna``: setup           -0.176 ns, 1        -0.069 ns, 1
+                                                   endpoint            endpoint
+sign-off ``--only slack,antenna``: hold            -0.008 ns (fast)    +0.045 ns
+sign-off ``antenna``                               1 net               no net
+=================================================  ==================  ==================
+
+Hold repair at global route still stopped short of its margin, at +0.067 ns
+on ``g_tx[1].u_tx.ref_data[0]_reg`` to
+``g_rx[1].u_rx.u_lms.line[103]_reg/SCD``: the reference register stands
+fixed in the middle channel and drives the scan input of its neighbour
+directly (0.002 ns of wire). Its buffers were inserted and taken back
+pass after pass; the cause was not examined further.
+
+The setup miss left is a path of the design: ``u_corr.busy_reg`` through the
+BIST controller's next-state logic (``u_bist.cell$191``, an ``o21ai_1``
+driving 85 fF with a 1.29 ns slew) into ``g_tx[1].u_tx.hold_reg/D``, across
+rows A and B through a passage in the same cycle (tx_path takes the hold
+from the controller's next state by design). Global route read it above
++0.089 ns; the extracted passage wires took 0.16 ns more.
