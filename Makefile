@@ -374,8 +374,9 @@ ECO_DB    := $(BUILD)/5_3_eco.odb
 # added router violations (28 to 30, then 57 after its first antenna pass, all but a few the same
 # Metal4 shorts of four nets to the SRAMs' supply pins beside the middle channel), which its
 # check rejects, so finishing takes the routed database until those shorts are mended at their
-# cause (runs/29_passages.rst).
-ECO       ?= 0
+# cause (runs/29_passages.rst). On run 39 (routed setup -0.069 ns at the sign-off, one endpoint)
+# it is on, and a layout that fails its check is replaced by the routed one (flow/eco.tcl).
+ECO       ?= 1
 # Exceptions of the functional mode that the sign-off reads beside its SDC (signoff/im2c.toml)
 EXCEPTION_SDC := constraints/read_select.sdc
 # Margins of the ECO's setup and hold repair beyond the SDC's uncertainty, on extracted routes, for
