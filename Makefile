@@ -374,9 +374,11 @@ ECO_DB    := $(BUILD)/5_3_eco.odb
 # added router violations (28 to 30, then 57 after its first antenna pass, all but a few the same
 # Metal4 shorts of four nets to the SRAMs' supply pins beside the middle channel), which its
 # check rejects, so finishing takes the routed database until those shorts are mended at their
-# cause (runs/29_passages.rst). On run 39 (routed setup -0.069 ns at the sign-off, one endpoint)
-# it is on, and a layout that fails its check is replaced by the routed one (flow/eco.tcl).
-ECO       ?= 1
+# cause (runs/29_passages.rst). On run 39 its check passed (setup -0.182 to +0.150 ns by its own
+# timing), but the sign-off found 41 clock nets of its layout open after its detailed route
+# (routing, lvs and parasitics failed), which the ECO's own check does not look for; the routed
+# layout without the ECO had none (runs/39_buffer_chains.rst).
+ECO       ?= 0
 # Exceptions of the functional mode that the sign-off reads beside its SDC (signoff/im2c.toml)
 EXCEPTION_SDC := constraints/read_select.sdc
 # Margins of the ECO's setup and hold repair beyond the SDC's uncertainty, on extracted routes, for

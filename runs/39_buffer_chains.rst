@@ -1,13 +1,14 @@
-Run 39: setup repair's buffer chains removed, hold margin at global route, diode passes
-======================================================================================
+Run 39: setup repair's buffer chains removed, hold margin at global route, ECO stage
+===================================================================================
 
 Run 39 takes run 38's RTL, placement and clock tree (the stages up to the
 clock tree are byte for byte run 38's: ``4_cts.odb`` has the same MD5) and
 changes the global-route stage and the diode passes after detailed routing.
 It was first built in a copy of run 38's build folder by ``make THREADS=8
 gds`` at commit e2143c2 (global route from 02:22 on 2026-12-23, GDS at
-03:28), and in a fresh clone with an empty build folder at the same commit
-(see the README for its sign-off runs).
+03:28), then with the ECO stage (``make THREADS=6 ECO=1 gds`` on a copy of
+that folder at commit 7573588, 03:42 to 04:01). The release build is a fresh
+clone with an empty build folder (see the README for its runs).
 
 Causes
 ------
@@ -99,3 +100,34 @@ driving 85 fF with a 1.29 ns slew) into ``g_tx[1].u_tx.hold_reg/D``, across
 rows A and B through a passage in the same cycle (tx_path takes the hold
 from the controller's next state by design). Global route read it above
 +0.089 ns; the extracted passage wires took 0.16 ns more.
+
+The ECO stage
+-------------
+
+``flow/eco.tcl`` now leaves the scan data inputs out of setup as the global
+route stage does, and ``ECO`` is 1 by default. On run 39's routed database
+(OpenRCX extraction, the ECO's own margins of 0.05 ns for setup and 0.04 ns
+for hold) it sized up 5 cells and swapped the pins of 1 for setup, added 14
+hold buffers, routed the 42 changed nets in detail (0 violations), repaired
+3 antenna nets with 6 diodes and routed again (0 violations, 0 antenna
+nets), 995 s in all. Its check passed (``build/im2c/reports/eco_figures.txt``):
+
+=============================  ==========  ==========
+figure (ECO's own timing)      before      after
+=============================  ==========  ==========
+setup WNS slow                 -0.182 ns   +0.150 ns
+hold WNS slow                  +0.185 ns   +0.110 ns
+hold WNS fast                  -0.012 ns   -0.003 ns
+slew, capacitance, fanout      0, 0, 0     0, 0, 0
+router and antenna violations  0, 0        0, 0
+=============================  ==========  ==========
+
+The ECO's timing reads the fast-corner hold lower than the sign-off does
+(-0.012 ns against +0.045 ns on the same routed layout), so its hold repair
+works on paths that the sign-off already passes.
+
+``signoff run signoff/im2c.toml --only slack,antenna -j 6`` on the layout
+after the ECO (04:07 to 04:10): slack 60 of 61 items passed, setup +0.267 ns
+and hold +0.018 ns (shift mode, fast corner), with the pending row of the
+setup miss then still listed and failing as no longer needed; antenna
+passed. The row was taken out of ``signoff/pending``, which is now empty.

@@ -115,7 +115,8 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``33_wrapper_reset.rst`` (run 33), ``34_row_c_edge.rst`` (run 34, with
 the ECO stage on runs 33 and 34) and ``35_unit_address.rst`` (run 35, with
 the ECO stage on it, and the passage trials 36a and 36b),
-``37_local_stages.rst`` (run 37) and ``38_clock_balance.rst`` (run 38).
+``37_local_stages.rst`` (run 37), ``38_clock_balance.rst`` (run 38) and
+``39_buffer_chains.rst`` (run 39, with its ECO stage, the release layout).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
@@ -129,7 +130,8 @@ the routed delays of both corners, is in ``gls_bist.rst``, and the testbench at 
 Placement picture
 -----------------
 
-``im2c_placed.png`` shows the placement density of the last run (run 38),
+``im2c_placed.png`` shows the placement density of the last run (run 39, whose
+placement is run 38's),
 with the power grid hidden. Rows A and B are the upper macro row, row C the
 lower. ``im2c_routed.png`` shows its routed layout without supplies and fill
 cells (``make picture``).
