@@ -105,12 +105,12 @@ The ECO stage
 -------------
 
 ``flow/eco.tcl`` now leaves the scan data inputs out of setup as the global
-route stage does, and ``ECO`` is 1 by default. On run 39's routed database
-(OpenRCX extraction, the ECO's own margins of 0.05 ns for setup and 0.04 ns
-for hold) it sized up 5 cells and swapped the pins of 1 for setup, added 14
-hold buffers, routed the 42 changed nets in detail (0 violations), repaired
-3 antenna nets with 6 diodes and routed again (0 violations, 0 antenna
-nets), 995 s in all. Its check passed (``build/im2c/reports/eco_figures.txt``):
+route stage does. On run 39's routed database (OpenRCX extraction, the
+ECO's own margins of 0.05 ns for setup and 0.04 ns for hold) it sized up 5
+cells and swapped the pins of 1 for setup, added 14 hold buffers, ran a
+detailed route over the whole design's 739,178 guides (0 violations),
+repaired 3 antenna nets with 6 diodes and routed again (0 violations, 0
+antenna nets), 995 s in all. Its check passed (``build/im2c/reports/eco_figures.txt``):
 
 =============================  ==========  ==========
 figure (ECO's own timing)      before      after
@@ -127,7 +127,52 @@ The ECO's timing reads the fast-corner hold lower than the sign-off does
 works on paths that the sign-off already passes.
 
 ``signoff run signoff/im2c.toml --only slack,antenna -j 6`` on the layout
-after the ECO (04:07 to 04:10): slack 60 of 61 items passed, setup +0.267 ns
-and hold +0.018 ns (shift mode, fast corner), with the pending row of the
-setup miss then still listed and failing as no longer needed; antenna
-passed. The row was taken out of ``signoff/pending``, which is now empty.
+after the ECO (04:07 to 04:10): setup +0.267 ns and hold +0.018 ns (shift
+mode, fast corner) in every mode and corner, antenna passed. With ``ECO``
+made 1 by default, ``make THREADS=8 SIGNOFF_JOBS=6 signoff`` in the fresh
+clone (ECO stage 03:50 to about 04:07, same figures as above) ran the full
+sign-off command on that layout: **SIGNOFF FAIL**, 25 passed, failed:
+routing, lvs, parasitics and slack (the last only for its pending row,
+no longer needed). The routing and lvs checks found 41 nets open and the
+parasitics check the same 41 nets without full parasitics, among them
+``tap_tx0_clk_out``, ``clknet_7_40__leaf_clk_regs`` (a leaf wire that no
+longer reaches ``clkbuf_sram_2/A``) and ``clknet_3_5_0_g_tx[0].u_tx.gclk_back``;
+every net that the log names is a clock net with the tree's double-width
+rule, and the routing check also named 102 Metal2 to Metal5 minimum-area
+markers on such nets. The routed layout that the ECO started from passed
+the parasitics check (``--only parasitics``, 3 of 3). The ECO's own
+check counts router and antenna violations but not opens, so it passed this
+layout. The cause in the ECO's route was not found; ``ECO`` is 0 again and
+run 39 is signed without it, with the setup miss of 0.069 ns listed in
+``signoff/pending``.
+
+Sign-off runs of the layout without the ECO
+-------------------------------------------
+
+In the fresh clone at commit 3bdb33d, ``make THREADS=8 SIGNOFF_JOBS=6
+signoff`` finished the routed database again (04:39 to 04:41) and ran the
+sign-off command from 04:41 to 04:56: **SIGNOFF OPEN**, 28 passed, open:
+slack (setup -0.069 ns at the one endpoint above, listed in
+``signoff/pending``; hold +0.045 ns). make reported every step passed at
+05:10: the gate-level BIST (6 of 6, and 3 of 3 with the stuck cell), the
+clock rule (skew 0.52 ns, insertion 2.73 ns, hold buffers 0.80%), IR
+(0.640% and 0.643% at 199.34 mW), power (7 of 7), crossings (92), scan,
+stacks and the views with their checks. ``signoff run signoff/im2c.toml
+--release -j 4`` on the same build, 05:01 to 05:22: **SIGNOFF FAIL**, 29
+passed with the record check (18 of 18 items), failed: slack. Release 1.0
+is not made.
+
+What was not checked
+--------------------
+
+* The 14 congested global-route cells were not examined beyond the map
+  (``runs/im2c_congestion_run39.png``).
+* Why hold repair at global route takes its buffers back on
+  ``g_rx[1].u_rx.u_lms.line[103]_reg/SCD`` was not examined.
+* The cause of the ECO stage's open clock nets was not found: its detailed
+  route runs over all 739,178 guides of the database, as the diode passes of
+  the route stage do, and those leave no open net.
+* The setup path left open was not changed in the RTL: registering the
+  hold before the passage would add a cycle between the BIST controller and
+  the transmit paths, which the specification and the bench would have to
+  take up.

@@ -61,6 +61,8 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 36b    66,737    routed, GDS                 -0.123     -0.123     -0.064    7          0      2,026,081
 37     66,732    routed, GDS                 -0.118     -0.121     +0.006    15         0      2,033,787
 38     66,732    routed, GDS, sign-off       -0.098     -0.139     -0.030    15         0      2,033,108
+39a    66,732    global route, stopped       -0.076     -0.430     -0.351    7          n/a    not recorded
+39     66,732    routed, GDS, sign-off       -0.060     -0.060     +0.018    14         0      2,035,880
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -91,7 +93,10 @@ at global route. Run 33, a fresh build, has the wrapper reset stages and the
 one-hot unit read; its router violations are counted after its diode pass.
 Run 34, a fresh build, has row C lowered onto the global-route grid; its
 timing, like run 33's, is the flow's own OpenRCX timing without the
-read-select multicycle.
+read-select multicycle. Run 39a was run 39's first attempt, stopped after
+its global route, whose timing and overflow are read after its full global
+route following repair; run 39's timing is the flow's OpenRCX timing without
+the ECO stage (``39_buffer_chains.rst``).
 Area is the design area, macros
 included (730,262 um2 of it), where it was recorded.
 

@@ -1,6 +1,21 @@
 Memory BIST on the routed netlist
 =================================
 
+Run 39
+------
+
+Inside ``make signoff`` of run 39 (commit 3bdb33d), ``make check-gls`` and
+``make check-gls-bad`` ran side by side on the routed netlist
+(``6_final.v`` written at 04:39 on 2026-12-23 by the finishing stage of commit 3bdb33d
+from the routed database of commit e2143c2, MD5 303cb8359cb9), with the scripts of commit 3bdb33d. Both passed:
+``check-gls`` 6 of 6 steps in 1,794 s and ``check-gls-bad`` 3 of 3 in
+1,795 s, on a machine shared with the sign-off command, the own checks and
+the release run. Every group passes without delays and with the routed
+delays of the slow and fast corners at the 7.299 ns clock, and every
+signature matches the model. With one cell of macro 5 held stuck, group 2
+alone fails (``MISR[5]`` 0x346B7C5D against 0x0514F28B, its ``FAIL`` flag
+set).
+
 Run 38
 ------
 

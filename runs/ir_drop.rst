@@ -1,10 +1,30 @@
 Static IR drop at 1.25 times the power-virus power
 ==================================================
 
-Run 38, the clock tree balanced on the global routes
-----------------------------------------------------
+Run 39, setup repair's buffer chains removed
+--------------------------------------------
 
 .. image:: ir_map.png
+
+On run 39 the own check ran inside ``make signoff`` at commit 3bdb33d
+(``make check-ir``, power timed on the routed database with its
+``6_final.spef``, on a machine shared with the sign-off command and the
+gate-level BIST). It passes both rails:
+
+====  ==========  ==================  ==================================================
+rail  power set   worst drop          worst terminal
+====  ==========  ==================  ==================================================
+VDD   199.34 mW   7.68 mV, 0.640%     ``clkload196/VDD`` at (999.1, 169.6) um
+VSS   199.34 mW   7.72 mV, 0.643%     ``FILLER_160_4553/VSS`` at (2206.1, 627.5) um
+====  ==========  ==================  ==================================================
+
+The grid and the worst terminals are those of run 38. ``runs/ir_map.png`` is
+copied from ``build/ir/ir_map.png`` of this run. The sign-off's ``ir``
+check on the same layout reads 5.67 mV on VSS (0.472% of 1.2 V) at the
+power-virus power, against its bar of 1.6%.
+
+Run 38, the clock tree balanced on the global routes
+----------------------------------------------------
 
 On run 38 the own check ran inside ``make signoff`` at commit 24ff96a
 (``make check-ir``, power timed on the routed database with its

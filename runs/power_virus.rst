@@ -1,6 +1,27 @@
 Power virus and memory BIST power
 =================================
 
+Run 39
+------
+
+Inside ``make signoff`` of run 39 (commit 3bdb33d), ``make check-power``
+passed all 7 checks on the routed database (the same netlist of 66,732
+cells in the flow's synthesis) with its extracted ``6_final.spef`` in
+177 s. The power virus draws 156.96 mW by the timer at the typical corner
+(159.47 mW with the SRAMs counted toggle by toggle).
+
+====================  ====================  ==========
+window                power (counted)       against it
+====================  ====================  ==========
+``power_virus_rx17``  153.64 mW (155.97*)   -2.1%
+``power_virus_flat``  146.39 mW (148.90*)   -6.7%
+BIST group 0          138.82 mW (142.08*)   -11.6%
+BIST group 1          138.29 mW (141.55*)   -11.9%
+BIST group 2          140.95 mW (143.45*)   -10.2%
+BIST group 3          142.32 mW (144.81*)   -9.3%
+BIST group 4          144.76 mW (146.80*)   -7.8%
+====================  ====================  ==========
+
 Run 38
 ------
 
