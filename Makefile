@@ -376,9 +376,11 @@ ECO_DB    := $(BUILD)/5_3_eco.odb
 # check rejects, so finishing takes the routed database until those shorts are mended at their
 # cause (runs/29_passages.rst). On run 39 its check passed (setup -0.182 to +0.150 ns by its own
 # timing), but the sign-off found 41 clock nets of its layout open after its detailed route
-# (routing, lvs and parasitics failed), which the ECO's own check does not look for; the routed
-# layout without the ECO had none (runs/39_buffer_chains.rst).
-ECO       ?= 0
+# (routing, lvs and parasitics failed), which the ECO's own check did not look for; the routed
+# layout without the ECO had none (runs/39_buffer_chains.rst). Its route had rerouted the clock
+# nets on their routed wires under the double-width rule. The ECO now takes those wires off and
+# lays them afresh, and its check counts open nets (runs/40_eco_clock_nets.rst).
+ECO       ?= 1
 # Exceptions of the functional mode that the sign-off reads beside its SDC (signoff/im2c.toml)
 EXCEPTION_SDC := constraints/read_select.sdc
 # Margins of the ECO's setup and hold repair beyond the SDC's uncertainty, on extracted routes, for
@@ -454,7 +456,8 @@ $(ECO_DB): $(STAMPS)/eco
 	$(BACKEND_ENV) INPUT_DB=$(ROUTE_DB) INPUT_SPEF=$(ROUTE_SPEF) OUTPUT_DB=$@ \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(LOGS)/5_3_eco.log
 
-# The ECO's before-and-after check on figures with added violations and lost slack
+# The ECO's before-and-after check on figures with added violations and lost slack, and on those
+# of an ECO that left nets open
 .PHONY: check-eco-bad
 check-eco-bad:
 	@mkdir -p $(LOGS)
@@ -465,6 +468,13 @@ check-eco-bad:
 	@grep -q "^ECO CHECK FAILED: worse after the ECO: hold_wns_fast hold_tns_fast route antenna" \
 	  $(LOGS)/check_eco_bad.log || { echo "the check did not name the worse figures"; exit 1; }
 	@echo "the worse figures failed the check, as they must"
+	@echo "== ECO check on the figures of an ECO that left clock nets open, which must fail"
+	@if tclsh flow/eco_check.tcl tests/cases/eco_open.figures 2>&1 | tee $(LOGS)/check_eco_open.log; then \
+	  echo "the figures with open nets passed"; exit 1; \
+	fi
+	@grep -q "^ECO CHECK FAILED: worse after the ECO: opens$$" $(LOGS)/check_eco_open.log || \
+	  { echo "the check did not name the open nets"; exit 1; }
+	@echo "the figures with open nets failed the check, as they must"
 
 $(FINAL_DB): $(STAMPS)/finish
 	@echo "== finishing"

@@ -74,8 +74,23 @@ proc fanout_violations {block} {
   return $count
 }
 
-# Measure timing, design rules, routing and antennas
-proc measure {violations antennas} {
+# Count the drivers whose nets the extraction covers only in part, which is how an open net shows
+# in the parasitics: a load that no wire reaches. The list goes to the report file. On run 39 the
+# ECO's detailed route left 41 clock nets open, which its router and antenna counts did not show;
+# this count read 0 on the routed layout and 41 on that ECO's layout.
+proc open_nets {report} {
+  report_parasitic_annotation -report_unannotated > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^Found (\d+) partially unannotated drivers\.$} $text all count]} {
+    error "no count of partially annotated drivers in $report"
+  }
+  return $count
+}
+
+# Measure timing, design rules, routing, antennas and open nets
+proc measure {violations antennas report} {
   set figures [dict create]
   foreach scene {slow fast} {
     dict set figures setup_wns_$scene [sta::worst_slack -scene $scene -max]
@@ -88,6 +103,7 @@ proc measure {violations antennas} {
   dict set figures fanout [fanout_violations [ord::get_db_block]]
   dict set figures route $violations
   dict set figures antenna $antennas
+  dict set figures opens [open_nets $report]
   return $figures
 }
 
@@ -100,7 +116,8 @@ proc report_figures {tag figures} {
   }
   puts "  slew, capacitance and fanout violations: [dict get $figures slew],\
     [dict get $figures cap], [dict get $figures fanout]"
-  puts "  router violations: [dict get $figures route], antenna violations: [dict get $figures antenna]"
+  puts "  router violations: [dict get $figures route], antenna violations: [dict get $figures antenna],\
+    open nets: [dict get $figures opens]"
 }
 
 # Measure the routed layout, with the router's violations counted in its report
@@ -131,7 +148,7 @@ puts "Signal nets in the router's violations: [llength $shorted_nets]\
   ([join [lmap net $shorted_nets {$net getName}] {, }])"
 read_parasitics $::env(INPUT_SPEF)
 check_antennas -report_file $::env(REPORT_DIR)/antenna_eco_before.rpt
-set before [measure $violations [ant::antenna_violation_count]]
+set before [measure $violations [ant::antenna_violation_count] $::env(REPORT_DIR)/eco_parasitics_before.rpt]
 report_figures "before repair" $before
 
 # Copy the database through when nothing misses. The own fanout count starts no repair, because
@@ -146,7 +163,7 @@ foreach scene {slow fast} {
     }
   }
 }
-foreach key {slew cap antenna route} {
+foreach key {slew cap antenna route opens} {
   incr misses [dict get $before $key]
 }
 if {$misses == 0} {
@@ -306,7 +323,7 @@ puts "Repair changed [llength $changed_cells] cells and [llength $changed_nets] 
   and removed $removed_cells cells"
 
 set unchanged [expr {[llength $changed_cells] == 0 && [llength $changed_nets] == 0 && $removed_cells == 0}]
-if {$unchanged && [dict get $before antenna] == 0 && [dict get $before route] == 0} {
+if {$unchanged && [dict get $before antenna] == 0 && [dict get $before route] == 0 && [dict get $before opens] == 0} {
   global_route -end_incremental
   file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
   puts "Repair changed nothing: $::env(INPUT_DB) copied through to $::env(OUTPUT_DB)"
@@ -329,6 +346,24 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
 }
 global_route -end_incremental {*}$options
 check_placement -verbose
+
+# Take the wires off the nets with a non-default rule too (the clock tree's double-width rule),
+# so that the detailed route lays them afresh on their guides, as the route stage does. On run 39
+# the ECO's detailed route, started on the routed layout, routed again 60 of the 62 clock nets
+# that keep their routed wires under that rule, and left 41 of them open. The other nets that it
+# routed again (101) came through connected.
+set unwired_ndr 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired_ndr
+  }
+}
+puts "Wires taken off nets with a non-default rule: $unwired_ndr"
 
 proc route_in_detail {} {
   set_thread_count $::env(ROUTE_THREADS)
@@ -366,7 +401,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 write_corner_spefs $spef
 read_parasitics $spef
-set after [measure $violations $antennas]
+set after [measure $violations $antennas $::env(REPORT_DIR)/eco_parasitics_after.rpt]
 report_figures "after repair" $after
 report_checks -scenes slow -path_delay max -group_path_count 5 > $::env(REPORT_DIR)/eco_setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 > $::env(REPORT_DIR)/eco_hold.rpt

@@ -23,6 +23,7 @@ set rows {
   fanout         count "fanout violations"
   route          count "router violations"
   antenna        count "antenna violations"
+  opens          count "open nets (partial parasitics)"
   cells          note  "cells added or changed"
   nets           note  "nets routed again"
   seconds        note  "run time (s)"

@@ -129,8 +129,8 @@ sign-off and is not part of this repository.
 | `make check-taps` | `power_virus`, `cancel` and `registers` with `TAPS` at 10 and 12, about a minute (runs/taps_10_12.rst). `make check-taps-bad` must fail it on a 15-cycle spacing limit |
 | `make check-gls FINAL=folder` | memory BIST on the routed netlist in a flow folder, without delays and with the routed delays of the slow and fast corners, about an hour with the three Icarus steps side by side (runs/gls_bist.rst). `make check-gls-bad` holds one SRAM cell stuck and must fail group 2 alone |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
-| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the routed database, or the ECO stage's with `ECO=1` (off: on run 39 its route left 41 clock nets open). A fresh build to the GDS took 82 minutes at `THREADS=8` without the ECO stage in run 30, about 120 in run 33, about 125 in run 34, 74 in run 35 (14:04 to 15:18), 106 for the second clone of run 38 (22:02 to 23:48, beside another build) and 81 to the detailed routes of run 39 (02:22 to 03:43, beside another build), with the diode passes on the detailed routes. The global-route stage balances the clock tree first (`CLOCK_BALANCE=1`, runs/38_clock_balance.rst) |
-| `make check-eco-bad` | the ECO stage's before-and-after check on worse figures, which must fail it. The check fails a slack that was met and turns negative, a missed one that gets worse by more than a picosecond, and any count that rises |
+| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage, each rerun only when its inputs change. Finishing takes the ECO stage's database (`ECO=1`, the default), or the routed one with `ECO=0`. The ECO stage copies the routed database through when nothing misses and its check rejects a layout that is worse after it (runs/40_eco_clock_nets.rst). A fresh build to the GDS took 82 minutes at `THREADS=8` without the ECO stage in run 30, about 120 in run 33, about 125 in run 34, 74 in run 35 (14:04 to 15:18), 106 for the second clone of run 38 (22:02 to 23:48, beside another build) and 81 to the detailed routes of run 39 (02:22 to 03:43, beside another build), with the diode passes on the detailed routes. The global-route stage balances the clock tree first (`CLOCK_BALANCE=1`, runs/38_clock_balance.rst) |
+| `make check-eco-bad` | the ECO stage's before-and-after check on worse figures and on the figures of run 39's ECO, which left 41 clock nets open; both must fail it. The check fails a slack that was met and turns negative, a missed one that gets worse by more than a picosecond, and any count that rises |
 | `make check-crossings` | nets across macro rows A and B on the detailed placement, limit 160. `make check-crossings-bad` must fail at a limit of 20 |
 | `make congestion-map` | the congested global-route cells over the macros, `runs/im2c_congestion.png`; it fails when global routing left no congestion report |
 | `make check-stacks` | every Metal1 rail meets a stack to TopMetal1 at least every 140 um. `make check-stacks-bad` must fail at 60 um |
