@@ -63,6 +63,7 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 38     66,732    routed, GDS, sign-off       -0.098     -0.139     -0.030    15         0      2,033,108
 39a    66,732    global route, stopped       -0.076     -0.430     -0.351    7          n/a    not recorded
 39     66,732    routed, GDS, sign-off       -0.060     -0.060     +0.018    14         0      2,035,880
+40     66,732    routed, ECO, sign-off       +0.014     0.000      +0.034    14         0      2,036,158
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -96,7 +97,9 @@ timing, like run 33's, is the flow's own OpenRCX timing without the
 read-select multicycle. Run 39a was run 39's first attempt, stopped after
 its global route, whose timing and overflow are read after its full global
 route following repair; run 39's timing is the flow's OpenRCX timing without
-the ECO stage (``39_buffer_chains.rst``).
+the ECO stage (``39_buffer_chains.rst``). Run 40 is run 39's routed layout
+with the ECO stage, its timing the ECO's own after its route
+(``40_eco_clock_nets.rst``).
 Area is the design area, macros
 included (730,262 um2 of it), where it was recorded.
 
@@ -120,8 +123,10 @@ to 11), ``12_place_pipelined_fir.rst``, ``13_cts_final_rtl.rst``,
 ``33_wrapper_reset.rst`` (run 33), ``34_row_c_edge.rst`` (run 34, with
 the ECO stage on runs 33 and 34) and ``35_unit_address.rst`` (run 35, with
 the ECO stage on it, and the passage trials 36a and 36b),
-``37_local_stages.rst`` (run 37), ``38_clock_balance.rst`` (run 38) and
-``39_buffer_chains.rst`` (run 39, with its ECO stage, the release layout).
+``37_local_stages.rst`` (run 37), ``38_clock_balance.rst`` (run 38),
+``39_buffer_chains.rst`` (run 39, with its ECO stage that left clock nets
+open) and ``40_eco_clock_nets.rst`` (run 40, the ECO stage on run 39's
+routed layout, the release layout).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the

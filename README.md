@@ -122,7 +122,7 @@ sign-off and is not part of this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state reset check, read-select multicycle check, register port across a core reset, sign-off on the sources (design, bench, mutants, coverage), the testbench at 10 and 12 taps, the flow to global placement, early sign-off on it, and the floorplan and scan rules |
+| `make ci` | the test command: model self-test, four-state reset check, read-select multicycle check, register port across a core reset, the ECO check on worse figures (`make check-eco-bad`), sign-off on the sources (design, bench, mutants, coverage), the testbench at 10 and 12 taps, the flow to global placement, early sign-off on it, and the floorplan and scan rules |
 | `tests/multicycle/run.sh` | every unit word read through the port in Icarus, checking at each read that the register bank's read select stood for the three edges before it (the two-cycle paths of `constraints/read_select.sdc`); a run that moves the select mid-read must fail |
 | `make check-port` | the register port held through a core reset, with the core synchronizer a cycle late, over 675 clock ratios, phases and release times (10 to 20 ns of `reg_clk`). `make check-port-bad` runs a port that counts edges after the reset, which must hang |
 | `tests/run_bench.sh` | the twelve testbench runs in Verilator, about 3 s |
