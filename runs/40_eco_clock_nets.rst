@@ -107,6 +107,19 @@ power virus (timer)                    156.96 mW               156.98 mW
 highest BIST group below the virus     7.8%                    7.8%
 =====================================  ======================  ======================
 
+The release build is a fresh clone with an empty build folder. It ran
+``make THREADS=8 route`` at commit 0a2c052 from 05:39 to 07:23, and
+``make THREADS=8 SIGNOFF_JOBS=6 signoff`` at commit 5365fef, which changes
+no input of those stages, from 07:23 to 08:09.
+Its stages up to detailed routing made run 39's databases again
+(``4_cts.odb``, ``5_1_antenna.odb`` and ``5_2_route.odb`` have the same
+MD5 as run 39's), its ECO stage gave the figures above, and
+``6_final.v`` and ``6_final.def`` are the same as in the copy. The sign-off
+command gave **SIGNOFF PASS** with the same figures, and make reported every
+step passed. ``signoff run signoff/im2c.toml --release -j 4`` on the same
+build at commit c35ae4a (08:10 to 08:30) gave **SIGNOFF PASS**, 30 passed
+with the record check (18 of 18 items); this build is release 1.0.
+
 The gate-level BIST passed in all its runs (five groups, every signature as
 the model, without delays and with the routed delays of both corners), and
 the stuck cell of macro 5 failed group 2 alone. ``6_final.v`` has MD5

@@ -1,6 +1,19 @@
 Memory BIST on the routed netlist
 =================================
 
+Run 40
+------
+
+Inside ``make signoff`` of run 40 in the fresh clone at commit 5365fef,
+``make check-gls`` and ``make check-gls-bad`` ran side by side on the
+routed netlist after the ECO stage (``6_final.v``, MD5 d459ec970d58). Both
+passed: ``check-gls`` 6 of 6 steps in 1,721 s and ``check-gls-bad`` 3 of 3
+in 1,695 s, beside the sign-off command and the own checks. Every group
+passes without delays and with the routed delays of the slow and fast
+corners at the 7.299 ns clock, and every signature matches the model. With
+one cell of macro 5 held stuck, group 2 alone fails (``MISR[5]``
+0x346B7C5D against 0x0514F28B, its ``FAIL`` flag set).
+
 Run 39
 ------
 

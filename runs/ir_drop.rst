@@ -1,10 +1,30 @@
 Static IR drop at 1.25 times the power-virus power
 ==================================================
 
-Run 39, setup repair's buffer chains removed
---------------------------------------------
+Run 40, the ECO stage on run 39's routed layout
+-----------------------------------------------
 
 .. image:: ir_map.png
+
+On run 40 the own check ran inside ``make signoff`` in the fresh clone at
+commit 5365fef (``make check-ir``, power timed on the routed database after
+the ECO stage with its ``6_final.spef``, 373 s with the netlist simulator
+built in 185 s of it). It passes both rails:
+
+====  ==========  ==================  ==================================================
+rail  power set   worst drop          worst terminal
+====  ==========  ==================  ==================================================
+VDD   199.36 mW   7.70 mV, 0.642%     ``clkload196/VDD`` at (999.1, 169.6) um
+VSS   199.36 mW   7.72 mV, 0.644%     ``FILLER_160_4553/VSS`` at (2206.1, 627.5) um
+====  ==========  ==================  ==================================================
+
+The grid and the worst terminals are those of runs 38 and 39, and the power
+set is 0.02 mW above run 39's. ``runs/ir_map.png`` is copied from ``build/ir/ir_map.png``
+of this run. The sign-off's ``ir`` check on the same layout reads 5.67 mV
+on VSS (0.473% of 1.2 V) at the power-virus power, against its bar of 1.6%.
+
+Run 39, setup repair's buffer chains removed
+--------------------------------------------
 
 On run 39 the own check ran inside ``make signoff`` at commit 3bdb33d
 (``make check-ir``, power timed on the routed database with its

@@ -1,6 +1,27 @@
 Power virus and memory BIST power
 =================================
 
+Run 40
+------
+
+Inside ``make signoff`` of run 40 in the fresh clone at commit 5365fef,
+``make check-power`` passed all 7 checks on the routed database after the
+ECO stage, with its extracted ``6_final.spef``, in 235 s. The power virus
+draws 156.98 mW by the timer at the typical corner (159.49 mW with the
+SRAMs counted toggle by toggle).
+
+====================  ====================  ==========
+window                power (counted)       against it
+====================  ====================  ==========
+``power_virus_rx17``  153.66 mW (155.99*)   -2.1%
+``power_virus_flat``  146.41 mW (148.92*)   -6.7%
+BIST group 0          138.84 mW (142.10*)   -11.6%
+BIST group 1          138.29 mW (141.56*)   -11.9%
+BIST group 2          140.96 mW (143.46*)   -10.2%
+BIST group 3          142.33 mW (144.83*)   -9.3%
+BIST group 4          144.78 mW (146.82*)   -7.8%
+====================  ====================  ==========
+
 Run 39
 ------
 
