@@ -297,6 +297,10 @@ GRT_HOLD_MARGIN         ?= 0.1
 # (um) of the one that drives it (flow/repair_holds.tcl)
 CHAIN_REACH_UM          := 50
 GRT_ALLOW_CONGESTION    := 1
+# Reroute the nets that cross congested cells in the incremental route after each repair at global
+# route, until no cell overflows (flow/congestion.tcl). Without it, run 40's repair left 14
+# congested cells (overflow 1 each) where its first route had left 1.
+GRT_CLEAR_CONGESTION    := 1
 # Keep the clock tree's double-width rule at global route
 CLOCK_NDR               := 1
 # Balance the clock tree on the global routes (flow/clock_balance.tcl): sinks are brought within
@@ -346,7 +350,7 @@ CTS_SETTINGS    := MACROS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER
                    MAX_SIGNAL_LAYER CTS_LEAF_BUFFERS CTS_LEAF_SLEW TAP_FEED_UM PORT_BUFFER REPAIR_MARGIN \
                    CTS_CLOCK_RES_SCALE
 ROUTE_SETTINGS  := MACROS DONT_USE_CELLS MIN_ROUTE_LAYER MAX_SIGNAL_LAYER ROUTE_THREADS ANTENNA_CELL \
-                   GRT_ITERATIONS GRT_ALLOW_CONGESTION CLOCK_NDR GRT_REPAIR GRT_REPAIR_MARGIN GRT_SETUP_MARGIN SETUP_PASSES HOLD_MARGIN \
+                   GRT_ITERATIONS GRT_ALLOW_CONGESTION GRT_CLEAR_CONGESTION CLOCK_NDR GRT_REPAIR GRT_REPAIR_MARGIN GRT_SETUP_MARGIN SETUP_PASSES HOLD_MARGIN \
                    GRT_HOLD_MARGIN CHAIN_REACH_UM GRT_FINAL_ROUTE \
                    ROUTE_END_ITER ROUTE_ACCEPT_VIOLATIONS \
                    ANTENNA_ITERATIONS ANTENNA_DRT_PASSES ANTENNA_MARGIN MACRO_M4_INSET CLOCK_BALANCE \
@@ -407,7 +411,7 @@ $(STAMPS)/cts: FORCE | $(DETAILED_DB)
 	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/regions.tcl flow/repair_holds.tcl flow/wire_rc.tcl $(SDC) $(DETAILED_DB),$(CTS_SETTINGS) WIRE_CAP_SCALE)
 
 $(STAMPS)/grt: FORCE | $(CTS_DB)
-	$(call stamp,flow/grt.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/regions.tcl flow/repair_holds.tcl flow/wire_rc.tcl $(SDC) $(CTS_DB),$(ROUTE_SETTINGS) WIRE_CAP_SCALE)
+	$(call stamp,flow/grt.tcl flow/congestion.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/regions.tcl flow/repair_holds.tcl flow/wire_rc.tcl $(SDC) $(CTS_DB),$(ROUTE_SETTINGS) WIRE_CAP_SCALE)
 
 $(STAMPS)/antenna: FORCE | $(GRT_DB)
 	$(call stamp,flow/antenna.tcl $(GRT_DB),$(ANTENNA_SETTINGS))

@@ -113,16 +113,23 @@ estimate_parasitics -global_routing
 report_corner_timing "at global route"
 
 source [file join [file dirname [info script]] regions.tcl]
-proc legalize_and_finish_route {options} {
+source [file join [file dirname [info script]] congestion.tcl]
+# Legalize and reroute the changed nets. With clear set, the route also reroutes the nets that
+# cross congested cells until none overflows (flow/congestion.tcl).
+proc legalize_and_finish_route {options {clear 0}} {
   join_groups [ord::get_db_block]
   detailed_placement -max_displacement {2000 800}
   file delete -force $::env(REPORT_DIR)/congestion.rpt
-  global_route -end_incremental {*}$options
+  if {$clear} {
+    end_incremental_clearing_congestion $options $::env(REPORT_DIR)/congestion.rpt
+  } else {
+    global_route -end_incremental {*}$options
+  }
   estimate_parasitics -global_routing
 }
-proc legalize_and_reroute {options} {
+proc legalize_and_reroute {options {clear 0}} {
   global_route -start_incremental
-  legalize_and_finish_route $options
+  legalize_and_finish_route $options $clear
 }
 set incremental [lsearch -all -inline -not -regexp $options {^-congestion_iterations$|^[0-9]+$}]
 
@@ -169,7 +176,8 @@ if {$::env(GRT_REPAIR)} {
       remove_buffer_chains [ord::get_db_block] $::env(CHAIN_REACH_UM)
     }
     restore_fixed_sizes $held
-    legalize_and_reroute $incremental
+    legalize_and_reroute $incremental $::env(GRT_CLEAR_CONGESTION)
+    puts "Global route after $step repair: [congested_cells] congested cells"
     report_corner_timing "after $step repair at global route"
   }
   restore_after_repair $held
