@@ -91,15 +91,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Metal4 obstructions inside macros: $m4_blocked"
 
-# The router writes its congestion report only when it leaves congestion, so each count reads
-# a report of its own route
+# Each count reads the congestion report of its own route, and only when that route's final
+# congestion report has overflow left: the router leaves the report file of an earlier pass
+# standing when its later passes clear the overflow (flow/congestion.tcl).
+source [file join [file dirname [info script]] congestion.tcl]
 file delete -force $::env(REPORT_DIR)/congestion.rpt
-global_route {*}$options
+route_counting_overflow {*}$options
 proc congested_cells {} {
   set report $::env(REPORT_DIR)/congestion.rpt
-  if {![file exists $report]} {
+  if {$::route_overflow == 0 || ![file exists $report]} {
+    if {$::route_overflow > 0} {
+      error "global route left a total overflow of $::route_overflow and no congestion report"
+    }
     set stream [open $report w]
-    puts $stream "# global_route wrote no congestion report: no congested cell"
+    puts $stream "# the last global route ended with a total overflow of 0: no congested cell"
     close $stream
   }
   set stream [open $report]
@@ -107,13 +112,13 @@ proc congested_cells {} {
   close $stream
   return $congested
 }
-puts "Global route: [congested_cells] congested cells, [expr {[clock seconds] - $start}] s"
+puts "Global route: [congested_cells] congested cells (total overflow $::route_overflow),\
+  [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
 report_corner_timing "at global route"
 
 source [file join [file dirname [info script]] regions.tcl]
-source [file join [file dirname [info script]] congestion.tcl]
 # Legalize and reroute the changed nets. With clear set, the route also reroutes the nets that
 # cross congested cells until none overflows (flow/congestion.tcl).
 proc legalize_and_finish_route {options {clear 0}} {
@@ -123,7 +128,7 @@ proc legalize_and_finish_route {options {clear 0}} {
   if {$clear} {
     end_incremental_clearing_congestion $options $::env(REPORT_DIR)/congestion.rpt
   } else {
-    global_route -end_incremental {*}$options
+    route_counting_overflow -end_incremental {*}$options
   }
   estimate_parasitics -global_routing
 }
@@ -177,13 +182,13 @@ if {$::env(GRT_REPAIR)} {
     }
     restore_fixed_sizes $held
     legalize_and_reroute $incremental $::env(GRT_CLEAR_CONGESTION)
-    puts "Global route after $step repair: [congested_cells] congested cells"
+    puts "Global route after $step repair: [congested_cells] congested cells (total overflow $::route_overflow)"
     report_corner_timing "after $step repair at global route"
   }
   restore_after_repair $held
   report_port_buffers [ord::get_db_block] "after repair at global route"
   report_direct_crossings [ord::get_db_block] "after repair at global route"
-  puts "Global route after repair: [congested_cells] congested cells,\
+  puts "Global route after repair: [congested_cells] congested cells (total overflow $::route_overflow),\
     [expr {[clock seconds] - $start}] s from the start"
   puts "Slew and capacitance violations after repair: [sta::max_slew_violation_count] and\
     [sta::max_capacitance_violation_count]"
@@ -194,7 +199,7 @@ if {$::env(GRT_REPAIR)} {
 # repaired database with 30 congestion passes ended with none (10 passes left 1).
 if {$::env(GRT_FINAL_ROUTE)} {
   file delete -force $::env(REPORT_DIR)/congestion.rpt
-  global_route {*}$options
+  route_counting_overflow {*}$options
   estimate_parasitics -global_routing
   puts "Final global route: [congested_cells] congested cells,\
     [expr {[clock seconds] - $start}] s from the start"

@@ -40,7 +40,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 70.0 -offset 20.0 \
+# The VDD and VSS straps on TopMetal1 stand half a pitch apart. Each strap's Metal1 to TopMetal1
+# via stacks take horizontal Metal3 and Metal5 tracks at its own net's rails. With the straps 3 um
+# apart, both nets' stacks fell into one 7.2 um global-route cell, whose horizontal capacity fell
+# to 18 to 20 tracks: run 40's global route left its 14 congested cells (overflow 1 each) in two
+# such columns, at x = 600 and 1650 um between rows A and B. A trial full global route of run 40's
+# repaired database with the straps 32 um apart ended with no overflow, against 5 with them 3 um
+# apart (runs/41_strap_spacing.rst).
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 32.0 -pitch 70.0 -offset 20.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 90.0 -offset 30.0 \
   -extend_to_core_ring
