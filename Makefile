@@ -299,7 +299,8 @@ CHAIN_REACH_UM          := 50
 GRT_ALLOW_CONGESTION    := 1
 # Reroute the nets that cross congested cells in the incremental route after each repair at global
 # route, until no cell overflows (flow/congestion.tcl). Without it, run 40's repair left 14
-# congested cells (overflow 1 each) where its first route had left 1.
+# congested cells (overflow 1 each) where its first route had left 1; with it alone, on run 40's
+# grid, 8 were left (run 41a). Run 41, with the TopMetal1 straps apart, needed no clearing round.
 GRT_CLEAR_CONGESTION    := 1
 # Keep the clock tree's double-width rule at global route
 CLOCK_NDR               := 1

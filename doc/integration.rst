@@ -42,9 +42,9 @@ fast    1.32 V, -40 C        1.32 V, -55 C        1.05 to 1.99 ns
 ======  ===================  ===================  ============================
 
 The table is run 26's, on estimated wires. On the routed and extracted
-wires of run 40, ``make check-clock`` reads, at the slow corner without
-the OCV derate, an insertion of 2.73 ns, within the 3.0 ns given under
-Clocks and resets, and a skew of 0.53 ns over all sinks, within the
+wires of run 41, ``make check-clock`` reads, at the slow corner without
+the OCV derate, an insertion of 2.83 ns, within the 3.0 ns given under
+Clocks and resets, and a skew of 0.46 ns over all sinks, within the
 block's own limit of 0.6 ns.
 
 All three are timed on the same parasitics, the flow's OpenRCX extraction,
@@ -123,8 +123,8 @@ Power
 ``VDD`` and ``VSS`` enter at five taps each on TopMetal2, at
 ``x = (2i + 1) W / 10`` along the long axis. Connect the top's grid to all
 ten. The block's static drop is held to 2% per rail at 1.25 times its
-power-virus power, measured from those taps. On run 40 it is 0.642% on
-``VDD`` and 0.644% on ``VSS`` at 199.36 mW (``make check-ir``). Your own grid's drop to the
+power-virus power, measured from those taps. On run 41 it is 0.627% on
+``VDD`` and 0.623% on ``VSS`` at 198.96 mW (``make check-ir``). Your own grid's drop to the
 taps adds to it, so leave the block's share out of the top's budget.
 
 Clocks and resets

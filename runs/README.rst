@@ -64,6 +64,8 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 39a    66,732    global route, stopped       -0.076     -0.430     -0.351    7          n/a    not recorded
 39     66,732    routed, GDS, sign-off       -0.060     -0.060     +0.018    14         0      2,035,880
 40     66,732    routed, ECO, sign-off       +0.014     0.000      +0.034    14         0      2,036,158
+41a    66,732    global route, stopped       -0.054     -0.054     +0.092    8          n/a    not recorded
+41     66,732    routed, ECO, sign-off       +0.021     0.000      +0.050    0          0      2,030,962
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -99,7 +101,11 @@ its global route, whose timing and overflow are read after its full global
 route following repair; run 39's timing is the flow's OpenRCX timing without
 the ECO stage (``39_buffer_chains.rst``). Run 40 is run 39's routed layout
 with the ECO stage, its timing the ECO's own after its route
-(``40_eco_clock_nets.rst``).
+(``40_eco_clock_nets.rst``). Run 41, a fresh build, has the TopMetal1
+straps half a pitch apart; run 41a was the clearing of congestion by
+rerouting alone, on run 40's tree, stopped after its global route, timing
+at its global route after repair. Both are recorded in
+``41_strap_spacing.rst``, run 41's timing the ECO's own after its route.
 Area is the design area, macros
 included (730,262 um2 of it), where it was recorded.
 
@@ -125,8 +131,9 @@ the ECO stage on runs 33 and 34) and ``35_unit_address.rst`` (run 35, with
 the ECO stage on it, and the passage trials 36a and 36b),
 ``37_local_stages.rst`` (run 37), ``38_clock_balance.rst`` (run 38),
 ``39_buffer_chains.rst`` (run 39, with its ECO stage that left clock nets
-open) and ``40_eco_clock_nets.rst`` (run 40, the ECO stage on run 39's
-routed layout, the release layout).
+open), ``40_eco_clock_nets.rst`` (run 40, the ECO stage on run 39's
+routed layout, the layout of release 1.0) and ``41_strap_spacing.rst``
+(runs 41a and 41, the layout of release 1.1).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the

@@ -1,6 +1,19 @@
 Memory BIST on the routed netlist
 =================================
 
+Run 41
+------
+
+Inside ``make signoff`` of run 41 in the fresh clone at commit 6f8be33,
+``make check-gls`` and ``make check-gls-bad`` ran side by side on the
+routed netlist after the ECO stage (``6_final.v``, MD5 739be9117bcc). Both
+passed: ``check-gls`` 6 of 6 steps in 1,416 s and ``check-gls-bad`` 3 of 3
+in 1,342 s, beside the sign-off command and the own checks. Every group
+passes without delays and with the routed delays of the slow and fast
+corners at the 7.299 ns clock, and every signature matches the model. With
+one cell of macro 5 held stuck, group 2 alone fails (``MISR[5]``
+0x346B7C5D against 0x0514F28B, its ``FAIL`` flag set).
+
 Run 40
 ------
 

@@ -1,10 +1,36 @@
 Static IR drop at 1.25 times the power-virus power
 ==================================================
 
-Run 40, the ECO stage on run 39's routed layout
------------------------------------------------
+Run 41, TopMetal1 straps half a pitch apart
+-------------------------------------------
 
 .. image:: ir_map.png
+
+Run 41 moves each VSS strap on TopMetal1 from 6 um to 35 um after its VDD
+strap (``runs/41_strap_spacing.rst``); every rail still meets a stack of its
+own net every 70 um (``make check-stacks`` passes). On run 41 the own check
+ran inside ``make signoff`` in the fresh clone at commit 6f8be33 (``make
+check-ir``, power timed on the routed database after the ECO stage with its
+``6_final.spef``, 339 s with the netlist simulator built in 167 s of it). It
+passes both rails:
+
+====  ==========  ==================  ==================================================
+rail  power set   worst drop          worst terminal
+====  ==========  ==================  ==================================================
+VDD   198.96 mW   7.53 mV, 0.627%     ``clkbuf_7_18__f_clk_regs/VDD`` at (524.4, 231.1) um
+VSS   198.96 mW   7.48 mV, 0.623%     ``FILLER_40_2050/VSS`` at (1004.6, 173.9) um
+====  ==========  ==================  ==================================================
+
+Against run 40 (0.642% and 0.644%) both rails drop less, and the worst
+terminals moved: run 40's were ``clkload196/VDD`` at (999.1, 169.6) um and
+``FILLER_160_4553/VSS`` at (2206.1, 627.5) um. No hot spot was cleared by
+hand in this run. ``runs/ir_map.png`` is copied from ``build/ir/ir_map.png``
+of this run. The sign-off's ``ir`` check on the same layout (its release
+run) reads 5.44 mV on VDD (0.453% of 1.2 V) at the power-virus power,
+against its bar of 1.6% (run 40: 0.473%).
+
+Run 40, the ECO stage on run 39's routed layout
+-----------------------------------------------
 
 On run 40 the own check ran inside ``make signoff`` in the fresh clone at
 commit 5365fef (``make check-ir``, power timed on the routed database after
@@ -19,8 +45,7 @@ VSS   199.36 mW   7.72 mV, 0.644%     ``FILLER_160_4553/VSS`` at (2206.1, 627.5)
 ====  ==========  ==================  ==================================================
 
 The grid and the worst terminals are those of runs 38 and 39, and the power
-set is 0.02 mW above run 39's. ``runs/ir_map.png`` is copied from ``build/ir/ir_map.png``
-of this run. The sign-off's ``ir`` check on the same layout reads 5.67 mV
+set is 0.02 mW above run 39's. Its map was ``runs/ir_map.png`` until run 41 replaced it. The sign-off's ``ir`` check on the same layout reads 5.67 mV
 on VSS (0.473% of 1.2 V) at the power-virus power, against its bar of 1.6%.
 
 Run 39, setup repair's buffer chains removed

@@ -1,6 +1,27 @@
 Power virus and memory BIST power
 =================================
 
+Run 41
+------
+
+Inside ``make signoff`` of run 41 in the fresh clone at commit 6f8be33,
+``make check-power`` passed all 7 checks on the routed database after the
+ECO stage, with its extracted ``6_final.spef``, in 168 s. The power virus
+draws 156.66 mW by the timer at the typical corner (159.16 mW with the
+SRAMs counted toggle by toggle).
+
+====================  ====================  ==========
+window                power (counted)       against it
+====================  ====================  ==========
+``power_virus_rx17``  153.33 mW (155.66*)   -2.1%
+``power_virus_flat``  146.10 mW (148.62*)   -6.7%
+BIST group 0          138.72 mW (141.98*)   -11.4%
+BIST group 1          138.19 mW (141.45*)   -11.8%
+BIST group 2          140.80 mW (143.30*)   -10.1%
+BIST group 3          142.15 mW (144.65*)   -9.3%
+BIST group 4          144.59 mW (146.63*)   -7.7%
+====================  ====================  ==========
+
 Run 40
 ------
 
