@@ -341,21 +341,19 @@ module correlator #(
     wr_addr <= {write_group, scale_word};
   end
 
-  // raise done and drop busy once the last word is written
+  // Drop busy once the last word is written. done flags the same cycle, so
+  // that the register bank sets DONE at the edge at which busy falls.
+  assign done = last_write & ~hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      done <= 1'b0;
     end else if (hold) begin
       busy <= 1'b0;
-      done <= 1'b0;
-    end else begin
-      done <= last_write;
-      if (launch) begin
-        busy <= 1'b1;
-      end else if (last_write) begin
-        busy <= 1'b0;
-      end
+    end else if (launch) begin
+      busy <= 1'b1;
+    end else if (last_write) begin
+      busy <= 1'b0;
     end
   end
 

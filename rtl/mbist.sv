@@ -95,6 +95,10 @@ module mbist (
   assign hold_tx_next  = active_next[1:0];
   assign clear_tx_next = clear_next[1:0];
 
+  // Flag the end of the group in the cycle before busy falls, so that the
+  // register bank sets DONE at the edge at which busy falls
+  assign done = (phase == PHASE_RELEASE) & (step == 3'd0);
+
   // sequence one group
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,11 +106,9 @@ module mbist (
       step        <= '0;
       active      <= '0;
       busy        <= 1'b0;
-      done        <= 1'b0;
       refused     <= 1'b0;
       group_clear <= '0;
     end else begin
-      done        <= 1'b0;
       refused     <= start & ~accept;
       group_clear <= clear_next;
       active      <= active_next;
@@ -146,7 +148,6 @@ module mbist (
           if (step == 3'd0) begin
             phase  <= PHASE_IDLE;
             busy   <= 1'b0;
-            done   <= 1'b1;
           end else begin
             step <= step - 3'd1;
           end

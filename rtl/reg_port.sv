@@ -38,6 +38,10 @@ module reg_port (
 
   logic        port_rst_n;
   logic        core_seen_n;
+  logic        core_hold_n;
+  logic        req_rst_n;
+  logic        core_alive;
+  logic        core_ready_seen;
   logic        core_up;
   logic        core_ready;
   port_state_t port_state;
@@ -65,7 +69,8 @@ module reg_port (
   );
 
   // Follow the core reset in this domain. It asserts asynchronously, so even
-  // a short core reset pulse is seen.
+  // a short core reset pulse is seen, and releases two reg_clk edges after
+  // rst_n. The port's logic takes it only through u_alive_sync.
   reset_sync u_core_seen (
     .clk       (reg_clk),
     .arst_n    (core_arst_n),
@@ -73,15 +78,40 @@ module reg_port (
     .rst_n     (core_seen_n)
   );
 
-  // Take requests only once the core has settled after its reset. Waiting on the core's
-  // own level, not on a count of edges, keeps a new request out of CORE_SETTLE at any
-  // ratio of the two clocks.
+  // Hold the request level low from the core reset's assertion until one
+  // reg_clk edge after core_seen_n releases. By then u_alive_sync has shown
+  // the reset to the port's logic, so a request taken in the edges before the
+  // port sees the reset never reaches the core.
+  reset_stage u_core_hold (
+    .clk       (reg_clk),
+    .arst_n    (core_seen_n),
+    .test_mode (test_mode),
+    .rst_n     (core_hold_n)
+  );
+
+  assign req_rst_n = port_rst_n & core_hold_n;
+
+  // Take the core's state into this domain through synchronizers that the
+  // core reset does not clear, so that every reg_clk flop of the port sees a
+  // core reset at one edge. core_alive is low for at least one edge in every
+  // core reset, however short. Waiting on the core's own ready level, not on a
+  // count of edges, keeps a new request out of CORE_SETTLE at any ratio of the
+  // two clocks.
+  sync_2ff u_alive_sync (
+    .clk   (reg_clk),
+    .rst_n (port_rst_n),
+    .d     (core_seen_n),
+    .q     (core_alive)
+  );
+
   sync_2ff u_ready_sync (
     .clk   (reg_clk),
-    .rst_n (core_seen_n),
+    .rst_n (port_rst_n),
     .d     (core_ready),
-    .q     (core_up)
+    .q     (core_ready_seen)
   );
+
+  assign core_up = core_alive & core_ready_seen;
 
   // synchronize the acknowledge
   sync_2ff u_ack_sync (
@@ -100,29 +130,24 @@ module reg_port (
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       port_state <= PORT_IDLE;
-      req_level  <= 1'b0;
       reg_ack    <= 1'b0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
           if (take) begin
-            req_level  <= 1'b1;
             port_state <= PORT_WAIT;
           end
         end
         PORT_WAIT: begin
           if (!core_up) begin
-            req_level  <= 1'b0;
             port_state <= PORT_PEND;
           end else if (ack_seen) begin
-            req_level  <= 1'b0;
             reg_ack    <= 1'b1;
             port_state <= PORT_ACKED;
           end
         end
         PORT_PEND: begin
           if (core_up && !ack_seen) begin
-            req_level  <= 1'b1;
             port_state <= PORT_WAIT;
           end
         end
@@ -133,6 +158,18 @@ module reg_port (
           end
         end
       endcase
+    end
+  end
+
+  // Raise the request level when a request is taken or made again, and drop it
+  // on the acknowledge or when the port sees the core in reset.
+  always_ff @(posedge reg_clk or negedge req_rst_n) begin
+    if (!req_rst_n) begin
+      req_level <= 1'b0;
+    end else if (take || (port_state == PORT_PEND && core_up && !ack_seen)) begin
+      req_level <= 1'b1;
+    end else if (port_state == PORT_WAIT && (!core_up || ack_seen)) begin
+      req_level <= 1'b0;
     end
   end
 
