@@ -612,6 +612,26 @@ check-port-bad:
 	@grep -q "SETTLE FAIL: no acknowledge" build/port/check_port_bad.log || { echo "the sweep stopped before judging"; exit 1; }
 	@echo "the earlier port hung, as it must"
 
+# Register port with rst_n falling just before and just after each reg_clk edge of a transfer.
+# Registers of the port other than synchronizer first stages must take the same value either
+# way, and every outcome of the first stages must complete the transfer as the specification
+# says. The port in tests/cases takes core_up from a synchronizer that rst_n clears, and must fail.
+.PHONY: check-split check-split-bad
+check-split:
+	@mkdir -p build/port
+	@echo "== register port with a core reset at each edge of a transfer"
+	@tests/port/split.sh 2>&1 | tee build/port/check_split.log
+
+check-split-bad:
+	@mkdir -p build/port
+	@echo "== the same sweep on a port whose logic takes the core reset unsynchronized, which must fail"
+	@if tests/port/split.sh --port tests/cases/reg_port_async_up.sv 2>&1 | tee build/port/check_split_bad.log; then \
+	  echo "the earlier port passed"; exit 1; \
+	fi
+	@grep -q "rst_n reaches port_state" build/port/check_split_bad.log || { echo "the sweep stopped before judging"; exit 1; }
+	@grep -q "no acknowledge" build/port/check_split_bad.log || { echo "no hang found on the earlier port"; exit 1; }
+	@echo "the earlier port took the reset at the edge and hung, as it must"
+
 # Full sign-off: the command on every check, then the project's own scripts. Four lines run side
 # by side: the sign-off command (SIGNOFF_JOBS cores), the gate-level BIST (three simulators, about
 # an hour), the gate-level BIST with a stuck cell (in build/gls_bad, about an hour) and the other
@@ -624,7 +644,7 @@ SIGNOFF_JOBS   ?= $(THREADS)
 SIGNOFF_RECORD ?= --record
 SIGNOFF_CHECKS := check-floorplan check-crossings check-crossings-bad check-scan check-scan-bad \
   check-clock check-clock-bad check-stacks check-stacks-bad check-ir check-ir-bad check-power \
-  check-port check-port-bad views check-views
+  check-port check-port-bad check-split check-split-bad views check-views
 
 .PHONY: signoff check-power
 signoff: $(FINAL_GDS)

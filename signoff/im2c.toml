@@ -100,7 +100,7 @@ reason = "Loaded when the core completes a read and held until the next access. 
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
-reason = "Both resets are asserted asynchronously and released through a two-flop synchronizer in each domain. rst_n has a second synchronizer on reg_clk, so that the register port sees the core in reset."
+reason = "Both resets are asserted asynchronously and released through a two-flop reset synchronizer in each domain they clear. On reg_clk, rst_n clears only u_reg.u_port.u_core_seen. Its output clears the request level through a reset stage and reaches the register port's logic only through the two-flop synchronizer u_reg.u_port.u_alive_sync, so every port register sees a core reset at one reg_clk edge."
 
 # Resets in scan shift
 [[crossing]]
