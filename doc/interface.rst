@@ -111,6 +111,9 @@ bits     name             set when
 13:12    TX_OVERRUN[t]    a transmit sample arrived less than 4 cycles after the last
 =======  ===============  =========================================================
 
+``RX_OVERRUN``, ``SLIP`` and ``UNDERRUN`` are set at edge 2 of their sample,
+``TX_OVERRUN`` three edges after the dropped sample is sampled.
+
 ``CFG`` of receive path p
 
 =======  ===========  ============================================================
@@ -126,10 +129,14 @@ A write that changes ``D`` or ``REF_SEL`` makes the next reference read
 reload the read pointer.
 
 ``GAIN`` of receive path p: [2:0] current gain state, [15:8] ``SAVED`` bits
-of the eight slots.
+of the eight slots. In a switch, ``GAIN`` takes the new state, and ``SAVED``
+of the old state is set, at edge 1 of the sample whose strobe starts the
+switch.
 
 ``CORR_CTRL``: [0] START (write 1 to start, reads 0), [5:4] path P,
-[11:8] M, [23:16] lag base B. The fields read back as last written.
+[11:8] M, [23:16] lag base B. The fields read back as last written. A run
+uses the fields written with its ``START``. A write during a run changes
+only the fields read back.
 
 ``CORR_STATUS`` (bits 1 to 4 sticky, write 1 to clear)
 
@@ -162,14 +169,22 @@ Requests that meet
 =======================================  =============================================
 case                                     outcome
 =======================================  =============================================
-``COEF[k]`` write while path adapts      the write or the update of that cycle wins;
-                                         the order is free
-``CFG`` write between samples            applies from the next sample's interval
+``COEF[k]`` write while path adapts      the write wins; an update of that tap in the
+                                         same cycle is lost
+``CFG`` write between samples            ``D``, ``ADAPT`` and ``MU`` apply from the
+                                         next sample's interval. ``REF_SEL`` selects
+                                         the references written to the history from
+                                         the cycle the write takes effect.
+``COEF[k]`` or ``GAIN`` read while the   0
+path's BIST group runs
 ``ACC`` read during a correlator run     0, ``CORR_STATUS.READ_ERROR`` set
 ``ACC`` read while group 4 runs          0, ``CORR_STATUS.READ_ERROR`` set
 correlator start during a BIST group     refused, whatever the group holds
 BIST start during a correlator run       refused, whatever macros the run uses
 BIST start while a group runs            refused
+write 1 to clear meeting an event of     the bit stays set
+the same bit (``STATUS``,
+``CORR_STATUS``, ``BIST_STATUS``)
 gain strobe during a switch              applied after it, in the next interval
 gain strobe naming the current state     ignored
 ``MISR[m]`` or ``BIST_STATUS`` read      the value of a cycle or two before the

@@ -80,8 +80,8 @@ coefficients are:
 
 Each set sums to 32768, so DC passes with unit gain. The first filter is
 within 0.1 dB up to 3.84 MHz and attenuates by 39 dB from 11.52 MHz. The
-second is within 0.02 dB up to 2.25 MHz and attenuates by 53 dB from its
-aliasing band.
+second is within 0.021 dB up to 2.25 MHz and attenuates by at least
+52.5 dB from 5.43 MHz.
 
 Each stage keeps its window in a single-port 64 x 64 SRAM, four 16-bit
 samples a word, written as a ring of 256 samples through the bit mask. A
@@ -202,7 +202,7 @@ so the filter, the update and the coefficient store each find their tap
 without a wide multiplexer.
 
 A register write to ``COEF[k]`` replaces ``w[k]`` in the cycle it reaches the
-core. If an update of the same tap falls in that cycle, the order is free.
+core. The write wins; an update of that tap in the same cycle is lost.
 
 Gain switch
 ~~~~~~~~~~~
@@ -221,8 +221,9 @@ ignored. Otherwise, in interval ``n``:
    uncancelled, and the update from ``e(n + 1)`` is dropped.
 
 A strobe on sample ``n + 1``, while this switch is still in progress, is
-applied after it, in interval ``n + 1``, by the same steps (the coefficients
-saved to slot ``s'`` are then the ones just loaded). Reset and BIST set the
+applied after it, in interval ``n + 1``, by steps 2 to 4, and the update
+from ``e(n + 1)`` stays dropped (the coefficients saved to slot ``s'`` are
+then the ones just loaded). Reset and BIST set the
 current state to 0 and clear every ``SAVED`` bit.
 
 The coefficient store is a single-port 64 x 64 SRAM: slot ``s`` word ``j``
@@ -310,11 +311,12 @@ Sequence
 4. Three cycles after the last operation ``BIST_EN`` falls, and three cycles
    later the owning units restart as after reset: coefficients, tap lines,
    histories, gain-state slots, half-band windows and FIR delay lines are
-   empty, and sample numbering restarts at 0. Configuration registers keep
-   their values. ``BUSY`` falls and ``DONE`` is set in the same cycle.
+   empty, and sample numbering restarts at 0. Configuration registers and
+   ``STATUS`` keep their values. ``BUSY`` falls and ``DONE`` is set in the same cycle.
 
-A group takes ``10 R + 10`` cycles from its start to ``DONE``: 650 cycles
-(4.7 us) for groups 0 and 1 and 2,570 cycles (18.8 us) for groups 2 to 4.
+A group takes ``10 R + 11`` cycles from the edge at which the start takes
+effect to ``DONE``: 651 cycles (4.8 us) for groups 0 and 1 and 2,571 cycles
+(18.8 us) for groups 2 to 4.
 
 While a group runs, the stopped receive paths pass samples with no estimate
 and no update and ignore gain strobes, and a stopped transmit path drops its
@@ -366,19 +368,34 @@ Core reset alone (``rst_n``)
     during the reset are ignored and no ``rxout`` valid is given. The
     register port keeps its state: a request already acknowledged stays
     acknowledged until ``reg_req`` falls, and a request not yet acknowledged
-    waits and is carried out after the core reset ends.
+    waits and is carried out after the core reset ends. A core reset does
+    not clear the ``ACC`` words. After power-up they are undefined until a
+    run or group 4 writes them.
 
 Register-port reset alone (``reg_rst_n``)
     The port's handshake state returns to idle with ``reg_ack`` low. The core
     keeps running with its configuration. A request caught by the core
     before the reset is carried out or not (the order is free); its
-    acknowledge is not given.
+    acknowledge is not given. A request still high when the port leaves
+    reset is taken as a new one, so a write caught before the reset can be
+    carried out twice.
 
-While either domain is in reset the port takes no new request, so it never
-raises ``reg_ack`` for a request it has not finished. An acknowledge given
-before a core reset stays high until ``reg_req`` falls. The request, address, data and direction holding registers
-are loaded only when a request is taken and have no reset, so a reset in the
-middle of a handshake never presents an address that no master sent.
+The register port sees a core reset through a two-flop synchronizer on
+``reg_clk``, however short the reset, at the third rising edge of
+``reg_clk`` after ``rst_n`` falls (the fourth when the fall meets the first
+edge). Before and after a core reset in this section mean before and after
+that edge. The core may finish an access just before ``rst_n`` falls and
+its acknowledge reach the port before that edge, and the reset then clears
+what the access wrote. The request level to the core is held low from the
+fall of ``rst_n`` until the port has seen the reset, so a request that the
+port takes in those edges reaches the core only after the reset.
+
+The port takes no new request while it is in reset, or from the edge at
+which it sees a core reset until the core has settled, and it never raises
+``reg_ack`` for a request that the core has not finished. The request,
+address, data and direction holding registers are loaded only when a
+request is taken and have no reset, so a reset in the middle of a handshake
+never presents an address that no master sent.
 
 Test modes
 ----------
