@@ -13,9 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import im2c_model  # noqa: E402
 from im2c_model import (  # noqa: E402
     ADDR_ACC, ADDR_BIST_CTRL, ADDR_BIST_STATUS, ADDR_CORR_CTRL, ADDR_CORR_STATUS,
-    ADDR_ID, ADDR_LEAK, ADDR_MISR, ADDR_PARAM, ADDR_STATUS, BIST_END_SLACK, CLK_NS,
-    GROUP_MACROS, REG_CLK_NS, REG_EFFECT, REG_END, REG_START_SLACK, TAPS, Im2cModel,
-    addr_cfg, addr_coef, addr_gain, group_range, march_operations)
+    ADDR_ID, ADDR_LEAK, ADDR_MISR, ADDR_PARAM, ADDR_STATUS, BIST_END_NOMINAL, BIST_END_SLACK,
+    CLK_NS, CORR_END_NOMINAL, GROUP_MACROS, REG_CLK_NS, REG_EFFECT, REG_END, REG_START_SLACK,
+    TAPS, Im2cModel, addr_cfg, addr_coef, addr_gain, group_range, march_operations)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -104,6 +104,75 @@ def paced(start, stop, period):
 def port_release(cycle, reg_cycles):
     """First core cycle after a port reset from which a new transfer can be taken."""
     return cycle + int(np.ceil((reg_cycles + 3) * REG_CLK_NS / CLK_NS)) + 1
+
+
+# Status reads across the end of a run
+
+STATUS_READS = 3
+
+
+def clock_slip(cycles):
+    """Shift in ns of the reg_clk edges against the core clock edges over a span of cycles."""
+    period = round(REG_CLK_NS * 1000)
+    slip = cycles * round(CLK_NS * 1000) % period
+    return (slip - period if slip > period // 2 else slip) / 1000.0
+
+
+# Core cycles over which reg_clk slips by no more than 1 ps against the core clock
+PHASE_LOCK = min(range(1, PHASE_REPEAT), key=lambda n: abs(clock_slip(n)))
+
+
+def bist_status_sweep(m, group, starts, steps, spacing, lead):
+    """Start a group again and again from an idle port, each time with back-to-back
+    BIST_STATUS reads from lead cycles before its nominal end.
+
+    The start and the reads both cross on reg_clk edges, so against one group's end
+    a read can only land on some cycles; a group of another length lands on others.
+    The reads move one cycle later against the start over steps starts, and reg_clk
+    slips against the core clock from one start to the next, so that the reads meet
+    every phase of the two clocks."""
+    ops = march_operations(group_range(group))
+    origin = m.thread_idle() + 150
+    for k in range(starts):
+        begin = origin + spacing * k
+        if begin < m.thread_idle():
+            raise ValueError("%s: group %d starts %d cycles apart overlap"
+                             % (m.name, group, spacing))
+        m.write(begin, ADDR_BIST_CTRL, bist_word(group),
+                note="group %d with BIST_STATUS reads across its end, start %d" % (group, k))
+        first = begin + REG_START_SLACK + REG_EFFECT[1] + ops + BIST_END_NOMINAL - lead + k % steps
+        for _ in range(STATUS_READS):
+            m.read(first, ADDR_BIST_STATUS, mask=0)
+        m.poll(first, ADDR_BIST_STATUS, 0, 1, 2000)
+        m.read(first, ADDR_BIST_STATUS)
+        m.write(first, ADDR_BIST_STATUS, 0x2)
+    print("  %s: group %d started %d times, %d cycles apart, reg_clk slipping %.3f ns a start"
+          % (m.name, group, starts, spacing, clock_slip(spacing)))
+
+
+def corr_status_sweep(m, rng, runs, spacing, lead):
+    """Correlator runs on path 0 with M = 4, each with back-to-back CORR_STATUS reads
+    from lead cycles before the nominal end of the first run. The receive samples, and
+    so the end, move one cycle later against the start and the reads from one run to
+    the next."""
+    samples = 16 * 16
+    m.write(m.thread_idle(), ADDR_CORR_STATUS, 0x1E)
+    origin = m.thread_idle() + 150
+    for k in range(runs):
+        begin = origin + spacing * k
+        if begin < m.thread_idle():
+            raise ValueError("%s: correlator runs %d cycles apart overlap" % (m.name, spacing))
+        m.write(begin, ADDR_CORR_CTRL, corr_word(0, 4, max(10, TAPS + 2)),
+                note="run on path 0 with CORR_STATUS reads across its end, step %d" % k)
+        first_rx = begin + access_span(1) + 150
+        for cyc in spaced(first_rx + k, first_rx + k + 16 * samples, (16,)):
+            m.rx(cyc, 0, *rng.integers(-4000, 4000, 2).tolist())
+        first = first_rx + 16 * (samples - 1) + CORR_END_NOMINAL - lead
+        for _ in range(STATUS_READS):
+            m.read(first, ADDR_CORR_STATUS, mask=0)
+        m.poll(first, ADDR_CORR_STATUS, 0, 1, 2000)
+        m.read(first, ADDR_CORR_STATUS)
+        m.write(first, ADDR_CORR_STATUS, 0x2)
 
 
 # Sample sources
@@ -808,6 +877,11 @@ CORR_LAG = 45
 CORR_BASE = 12
 CORR_M = 4
 
+# Runs with CORR_STATUS reads across the end. They lie whole multiples of PHASE_LOCK
+# apart, so that their reads cross with the same delay and only the end moves.
+CORR_SWEEP_RUNS = 14
+CORR_SWEEP_SPACING = 2 * PHASE_LOCK
+
 
 def correlator_build(name, leakage):
     m = Im2cModel(name=name)
@@ -894,12 +968,13 @@ def correlator_build(name, leakage):
     for g in range(16):
         m.read(done, ADDR_ACC + 16 * g + (g % 8) * 2)
         m.read(done, ADDR_ACC + 16 * g + (g % 8) * 2 + 1)
+    corr_status_sweep(m, rng, CORR_SWEEP_RUNS, CORR_SWEEP_SPACING, 29)
     return m
 
 
 def case_correlator():
     m, _ = two_pass(correlator_build, "correlator")
-    assert len(m.corr_log) == 3
+    assert len(m.corr_log) == 3 + CORR_SWEEP_RUNS
     full = m.corr_log[1]["acc"]
     largest = max(abs(v) for v in full)
     print("  correlator: full-scale run, largest |ACC| = %d (2^30 = %d)" % (largest, 1 << 30))
@@ -910,11 +985,17 @@ def case_correlator():
     print("  correlator: peak at lag %d (expected %d), ACC[%d] = %d"
           % (CORR_BASE + peak, CORR_LAG, 2 * peak, acc[2 * peak]))
     assert CORR_BASE + peak == CORR_LAG
+    print("  correlator: %d runs with CORR_STATUS reads across the end, %d cycles apart,"
+          " reg_clk slipping %.3f ns a run"
+          % (CORR_SWEEP_RUNS, CORR_SWEEP_SPACING, clock_slip(CORR_SWEEP_SPACING)))
     summary = ["Correlator run on path 0 with M = %d and B = %d over leakage at lag %d,"
                % (CORR_M, CORR_BASE, CORR_LAG),
                "refused starts, ACC read while busy, and read-back of all 256 words,",
                "then a run on path 2 at full scale, where a group's sum comes closest to 2^30,",
-               "and a run on path 3 over random data with a lag of every group read back."]
+               "and a run on path 3 over random data with a lag of every group read back.",
+               "Then %d runs on path 0 with CORR_STATUS read back to back across the end,"
+               % CORR_SWEEP_RUNS,
+               "the end one cycle later against the reads in each run."]
     write_case(m, "correlator", summary)
 
 
@@ -977,14 +1058,21 @@ def case_bist_tx():
             m.write(begin, ADDR_BIST_STATUS, 0x2)
             m.read(begin + span + 150, ADDR_STATUS, note="no transmit overrun at the release")
             m.write(begin + span + 150, ADDR_STATUS, 0xFFFFFFFF)
+
+    # Status reads across the end of group 0, the middle read of each three on the end
+    # halfway through the steps
+    sweep_starts = 40
+    bist_status_sweep(m, 0, sweep_starts, 8, 1233, 52)
     m.finish()
-    for entry in m.bist_log:
+    for entry in m.bist_log[:-sweep_starts]:
         print("  bist_tx group %d: %s" % (entry["group"], " ".join(
             "MISR[%d]=%08x" % item for item in entry["misr"].items())))
     summary = ["BIST groups 0 and 1 with traffic running. The held transmit path drops its",
                "samples, and the histories that select it reload afterwards. Each group then",
                "runs four times over a transmit grid stepped by one cycle, so that one",
-               "sample falls on the first cycle after the release."]
+               "sample falls on the first cycle after the release. Group 0 then runs %d"
+               % sweep_starts,
+               "times more with BIST_STATUS read back to back across its end."]
     write_case(m, "bist_tx", summary)
 
 
@@ -1082,13 +1170,20 @@ def case_bist_rx():
     for macro in range(13):
         m.read(busy4, ADDR_MISR + macro)
     m.read(stop + 150, ADDR_STATUS)
+
+    # Status reads across the end of group 4, which reach the cycles that group 0 in
+    # bist_tx cannot
+    sweep_starts = 30
+    bist_status_sweep(m, 4, sweep_starts, 6, 3173, 52)
     m.finish()
-    for entry in m.bist_log:
+    for entry in m.bist_log[:-sweep_starts]:
         print("  bist_rx group %d: %s" % (entry["group"], " ".join(
             "MISR[%d]=%08x" % item for item in entry["misr"].items())))
     summary = ["BIST groups 2, 3 and 4 with traffic running, the correlator and BIST",
                "refusing each other in both orders whatever macros they use, and group 5",
-               "refused."]
+               "refused. Group 4 then runs %d times with BIST_STATUS read back to back"
+               % sweep_starts,
+               "across its end."]
     write_case(m, "bist_rx", summary)
 
 

@@ -496,6 +496,9 @@ class Im2cModel:
         elif access.kind == "RD":
             self._check_reset_read(access)
             access.expect, access.keys = self._reg_read(access.addr)
+            # A read compared under mask 0 may land anywhere, unless it has a side effect
+            if access.mask == 0 and not ADDR_ACC <= access.addr < ADDR_ACC + 256:
+                access.keys = []
             self._thread_done(access, self.now)
         else:
             value, keys = self._reg_read(access.addr, side_effects=False)

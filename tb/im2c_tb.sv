@@ -15,11 +15,20 @@ module im2c_tb;
   localparam logic [7:0] EV_WRP  = 8'd9;
 
   localparam logic [31:0] ID_VALUE = 32'h494D_3243;
+  localparam logic [15:0] ADDR_CORR_CTRL = 16'h0300;
+  localparam logic [15:0] ADDR_CORR_STATUS = 16'h0301;
+  localparam logic [15:0] ADDR_BIST_CTRL = 16'h0500;
+  localparam logic [15:0] ADDR_BIST_STATUS = 16'h0501;
   localparam int ACK_LIMIT = 24;
   localparam int ERROR_PRINT_LIMIT = 30;
   localparam int PROGRESS_CYCLES = 5000;
   localparam int DRAIN_CYCLES = 20000;
   localparam int PHASE_GAP = 500;
+
+  // A read returns the register values of the cycle that begins 7 clk edges after
+  // the first edge that sees its request: two synchronizer flops, the capture, the
+  // read select and the read timer of the register bank
+  localparam int READ_SAMPLE_EDGES = 7;
 
   typedef struct packed {
     int          cycle;
@@ -199,6 +208,14 @@ module im2c_tb;
   int               ready_edge = 0;
   int               write_edges = 0;
   int               done_edge = 0;
+
+  // Status flag state
+  bit               request_raised = 1'b0;
+  bit               request_taken = 1'b0;
+  int               request_edge = 0;
+  bit [1:0]         busy_seen = '0;
+  int               bist_start_edge = 0;
+  int               corr_path = 0;
 
   // A Verilator run stops at the first $error unless told otherwise, so every
   // mismatch is printed as an error line and counted, and the verdict
@@ -471,8 +488,22 @@ module im2c_tb;
       fail($sformatf("register accesses not finished %0d cycles after the end", DRAIN_CYCLES));
   endtask
 
-  always @(posedge clk)
+  // First core edge after the reg_clk edge that takes a request. An idle port
+  // takes a request at the first reg_clk edge after it rises.
+  always @(posedge reg_clk) begin
+    if (request_raised) begin
+      request_raised = 1'b0;
+      request_taken = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
     edge_count++;
+    if (request_taken) begin
+      request_taken = 1'b0;
+      request_edge = edge_count;
+    end
+  end
 
   // Watchdog
   initial begin
@@ -654,6 +685,7 @@ module im2c_tb;
 
   always @(negedge rst_n) begin
     core_pulse = 1'b1;
+    busy_seen = '0;
     if ($realtime > 1.0) begin
       first_pending = 1'b1;
       reset_kind = 1;
@@ -745,6 +777,7 @@ module im2c_tb;
     reg_wdata = data;
     reg_req = 1'b1;
     master_phase = 1;
+    request_raised = 1'b1;
     rdata = '0;
     ok = 1'b0;
 
@@ -783,6 +816,43 @@ module im2c_tb;
       $display("cycle %0d: %0s %h data %h", edge_count, write ? "write" : "read", addr, write ? data : rdata);
   endtask
 
+  // Status words of the correlator and the BIST. Once a read has shown BUSY, every
+  // later read that shows BUSY low must show DONE, until a write clears DONE or the
+  // core is reset.
+  task automatic check_status(input logic [15:0] addr, input logic [31:0] rdata, input bit timed);
+    int unit;
+    int sampled;
+
+    if (addr != ADDR_CORR_STATUS && addr != ADDR_BIST_STATUS)
+      return;
+    unit = (addr == ADDR_BIST_STATUS);
+    sampled = request_edge + READ_SAMPLE_EDGES;
+    if (rdata[0])
+      busy_seen[unit] = 1'b1;
+    else if (busy_seen[unit] && !rdata[1])
+      fail($sformatf("cycle %0d: read of %h sampled in cycle %0d returned %h, BUSY low without DONE after a read showed BUSY",
+                     edge_count, addr, sampled, rdata));
+
+    // Place of a read whose value depends on the timing
+    if (timed && unit == 1)
+      $display("cycle %0d: BIST_STATUS %h sampled in cycle %0d, %0d cycles after the start",
+               edge_count, rdata, sampled, sampled - bist_start_edge);
+    else if (timed)
+      $display("cycle %0d: CORR_STATUS %h sampled in cycle %0d, %0d cycles after the last receive sample of path %0d",
+               edge_count, rdata, sampled, sampled - last_rx_edge[corr_path], corr_path);
+  endtask
+
+  task automatic note_write(input logic [15:0] addr, input logic [31:0] data);
+    if (addr == ADDR_CORR_STATUS && data[1])
+      busy_seen[0] = 1'b0;
+    if (addr == ADDR_BIST_STATUS && data[1])
+      busy_seen[1] = 1'b0;
+    if (addr == ADDR_BIST_CTRL && data[0])
+      bist_start_edge = request_edge;
+    if (addr == ADDR_CORR_CTRL && data[0])
+      corr_path = int'(data[5:4]);
+  endtask
+
   task automatic play_access(input reg_event_t access, input bit first);
     logic [31:0] rdata;
     bit          ok;
@@ -796,11 +866,13 @@ module im2c_tb;
     case (access.kind)
       EV_WR: begin
         transfer(1'b1, access.addr, access.data, rdata, ok);
+        note_write(access.addr, access.data);
       end
       EV_WRP: begin
         pulse_given = 1'b0;
         pulse_armed = 1'b1;
         transfer(1'b1, access.addr, access.data, rdata, ok);
+        note_write(access.addr, access.data);
         pulse_armed = 1'b0;
         pulse_watch = 1'b0;
         if (!pulse_given)
@@ -808,6 +880,8 @@ module im2c_tb;
       end
       EV_RD: begin
         transfer(1'b0, access.addr, '0, rdata, ok);
+        if (ok)
+          check_status(access.addr, rdata, access.mask == '0);
         if (ok && (rdata & access.mask) !== (access.data & access.mask))
           port_fail($sformatf("read of %h: expected %h (mask %h), got %h", access.addr, access.data, access.mask, rdata));
       end
@@ -815,6 +889,8 @@ module im2c_tb;
         matched = 1'b0;
         do begin
           transfer(1'b0, access.addr, '0, rdata, ok);
+          if (ok)
+            check_status(access.addr, rdata, 1'b0);
           matched = ok && ((rdata & access.mask) === (access.data & access.mask));
         end while (ok && !matched && edge_count <= access.cycle + access.timeout);
         if (ok && !matched)

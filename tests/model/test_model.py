@@ -225,3 +225,39 @@ def test_write_cut_by_core_pulse():
         print("flagged: %s" % str(error)[:100])
     else:
         raise AssertionError("traffic next to a core reset pulse was not flagged")
+
+
+def test_status_read_across_bist_end():
+    # A BIST_STATUS read under mask 0 may land on the end of a group
+    m = model.Im2cModel(name="status_unmasked")
+    start = 40
+    m.write(start, model.ADDR_BIST_CTRL, 0x01)
+    end = start + model.march_operations(64) + model.BIST_END_NOMINAL
+    m.read(end - 20, model.ADDR_BIST_STATUS, mask=0)
+    m.poll(end - 20, model.ADDR_BIST_STATUS, 0, 1, 2000)
+    read = m.read(end - 20, model.ADDR_BIST_STATUS)
+    m.finish()
+    assert read.expect == 1 << model.BIST_DONE
+
+    # Compared, the same read is flagged
+    m = model.Im2cModel(name="status_masked")
+    m.write(start, model.ADDR_BIST_CTRL, 0x01)
+    m.read(end - 20, model.ADDR_BIST_STATUS)
+    try:
+        m.finish()
+    except ValueError as error:
+        print("flagged: %s" % str(error)[:100])
+    else:
+        raise AssertionError("BIST_STATUS read at the end of a group was not flagged")
+
+    # An ACC read under mask 0 still sets READ_ERROR or not by where it lands against the
+    # hold of group 4, so it is flagged
+    m = model.Im2cModel(name="acc_unmasked")
+    m.write(start, model.ADDR_BIST_CTRL, 0x41)
+    m.read(start + model.march_operations(256), model.ADDR_ACC, mask=0)
+    try:
+        m.finish()
+    except ValueError as error:
+        print("flagged: %s" % str(error)[:100])
+    else:
+        raise AssertionError("ACC read at the end of group 4 was not flagged")
