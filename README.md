@@ -123,10 +123,11 @@ sign-off and is not part of this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state reset check, read-select multicycle check, register port across a core reset, the ECO check on worse figures (`make check-eco-bad`), sign-off on the sources (design, bench, mutants, coverage), the testbench at 10 and 12 taps, the flow to global placement, early sign-off on it, and the floorplan and scan rules |
+| `make ci` | the test command: model self-test, four-state reset check, read-select multicycle check, register port across a core reset, the register port with a core reset at each edge (`make check-split`, `check-split-bad`), the ECO check on worse figures (`make check-eco-bad`), sign-off on the sources (design, bench, mutants, coverage), the testbench at 10 and 12 taps, the flow to global placement, early sign-off on it, and the floorplan and scan rules |
 | `tests/multicycle/run.sh` | every unit word read through the port in Icarus, checking at each read that the register bank's read select stood for the three edges before it (the two-cycle paths of `constraints/read_select.sdc`); a run that moves the select mid-read must fail |
 | `make check-port` | the register port held through a core reset, with the core synchronizer a cycle late, over 675 clock ratios, phases and release times (10 to 20 ns of `reg_clk`). `make check-port-bad` runs a port that counts edges after the reset, which must hang |
-| `tests/run_bench.sh` | the twelve testbench runs in Verilator, about 3 s |
+| `make check-split` | `rst_n` falling 0.1 ns before and 0.1 ns after each of the first ten `reg_clk` edges of a write and of a read, on two copies of the port (1,200 cases, about 10 s). The port's registers other than synchronizer first stages must agree between the copies, and with each first stage or register of one copy given the other's value the transfer must still complete, present only the master's access to the core and read back the write. `make check-split-bad` runs the port of release 1.1, whose logic took `core_up` from a synchronizer that `rst_n` cleared, which must fail and hang |
+| `tests/run_bench.sh` | the twelve testbench runs in Verilator, about 5 s |
 | `make check-taps` | `power_virus`, `cancel` and `registers` with `TAPS` at 10 and 12, about a minute (runs/taps_10_12.rst). `make check-taps-bad` must fail it on a 15-cycle spacing limit |
 | `make check-gls FINAL=folder` | memory BIST on the routed netlist in a flow folder, without delays and with the routed delays of the slow and fast corners, about an hour with the three Icarus steps side by side (runs/gls_bist.rst). `make check-gls-bad` holds one SRAM cell stuck and must fail group 2 alone |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` from the model |
