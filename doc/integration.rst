@@ -42,9 +42,9 @@ fast    1.32 V, -40 C        1.32 V, -55 C        1.05 to 1.99 ns
 ======  ===================  ===================  ============================
 
 The table is run 26's, on estimated wires. On the routed and extracted
-wires of run 41, ``make check-clock`` reads, at the slow corner without
-the OCV derate, an insertion of 2.83 ns, within the 3.0 ns given under
-Clocks and resets, and a skew of 0.46 ns over all sinks, within the
+wires of run 42, ``make check-clock`` reads, at the slow corner without
+the OCV derate, an insertion of 2.67 ns, within the 3.0 ns given under
+Clocks and resets, and a skew of 0.47 ns over all sinks, within the
 block's own limit of 0.6 ns.
 
 All three are timed on the same parasitics, the flow's OpenRCX extraction,
@@ -123,8 +123,8 @@ Power
 ``VDD`` and ``VSS`` enter at five taps each on TopMetal2, at
 ``x = (2i + 1) W / 10`` along the long axis. Connect the top's grid to all
 ten. The block's static drop is held to 2% per rail at 1.25 times its
-power-virus power, measured from those taps. On run 41 it is 0.627% on
-``VDD`` and 0.623% on ``VSS`` at 198.96 mW (``make check-ir``). Your own grid's drop to the
+power-virus power, measured from those taps. On run 42 it is 0.641% on
+``VDD`` and 0.610% on ``VSS`` at 198.98 mW (``make check-ir``). Your own grid's drop to the
 taps adds to it, so leave the block's share out of the top's budget.
 
 Clocks and resets
@@ -133,7 +133,9 @@ Clocks and resets
 ``clk`` (137 MHz) and ``reg_clk`` (50 MHz) are asynchronous to each other,
 and each may come from its own source. Both resets are asserted
 asynchronously and released inside the block through two-flop
-synchronizers, so you can drive them from any reset controller. The core
+synchronizers, so you can drive them from any reset controller. The
+register port sees a core reset at the third rising edge of ``reg_clk``
+after ``rst_n`` falls (see the specification, Resets and clock domains). The core
 takes its first sample or request at the fourth rising edge of ``clk`` after
 ``rst_n`` rises, and the register port at the third edge of ``reg_clk``
 after ``reg_rst_n`` rises, once the core is also out of reset. The

@@ -7,7 +7,8 @@ layout of release 1.2. Its only changes against run 41 are in the RTL:
 the constraints and their settings are those of run 41. The checks ran on
 the same build at commit b34c3cd, which adds the tests, the documents and
 the crossing entry of the resets to ab788af and changes no file that a
-flow stage reads.
+flow stage reads. The first ``make signoff`` on ab788af was stopped in its
+checks once the GDS was written, so that they ran on the later commit.
 
 Cause
 -----
@@ -146,3 +147,14 @@ Weaknesses
 * A core reset that asserts within three ``reg_clk`` edges after the core
   finished an access can still let the port acknowledge that access, whose
   effect the reset then clears. The specification states this window.
+
+Sign-off
+--------
+
+``make THREADS=8 SIGNOFF_JOBS=6 signoff`` on the build at commit b34c3cd,
+01:28 to 02:09 on 2026-12-24, gave SIGNOFF PASS (29 passed) with every own
+step passed, and wrote ``runs/signoff.csv``. ``signoff run
+signoff/im2c.toml --release -j 4`` on the same build at commit fde514d,
+which adds those figures, this record and the pictures, gave SIGNOFF PASS
+(30 passed, record 18 of 18), 02:15 to 02:37: setup +0.134 ns, hold
++0.072 ns, ``ir`` 0.460% at the power-virus power.

@@ -66,6 +66,7 @@ run    cells     stage reached               WNS (ns)   TNS (ns)   hold      ove
 40     66,732    routed, ECO, sign-off       +0.014     0.000      +0.034    14         0      2,036,158
 41a    66,732    global route, stopped       -0.054     -0.054     +0.092    8          n/a    not recorded
 41     66,732    routed, ECO, sign-off       +0.021     0.000      +0.050    0          0      2,030,962
+42     66,830    routed, ECO, sign-off       +0.051     0.000      +0.042    0          0      2,035,481
 =====  ========  ==========================  =========  =========  ========  =========  =====  ===========
 
 Runs 02 to 04 are counted from the floorplan's instance count, and run 05
@@ -106,6 +107,9 @@ straps half a pitch apart; run 41a was the clearing of congestion by
 rerouting alone, on run 40's tree, stopped after its global route, timing
 at its global route after repair. Both are recorded in
 ``41_strap_spacing.rst``, run 41's timing the ECO's own after its route.
+Run 42, a fresh build, has the register port's reset crossing and the
+status flags mended (``42_port_status.rst``), its timing the ECO's own
+after its route.
 Area is the design area, macros
 included (730,262 um2 of it), where it was recorded.
 
@@ -132,8 +136,9 @@ the ECO stage on it, and the passage trials 36a and 36b),
 ``37_local_stages.rst`` (run 37), ``38_clock_balance.rst`` (run 38),
 ``39_buffer_chains.rst`` (run 39, with its ECO stage that left clock nets
 open), ``40_eco_clock_nets.rst`` (run 40, the ECO stage on run 39's
-routed layout, the layout of release 1.0) and ``41_strap_spacing.rst``
-(runs 41a and 41, the layout of release 1.1).
+routed layout, the layout of release 1.0), ``41_strap_spacing.rst``
+(runs 41a and 41, the layout of release 1.1) and ``42_port_status.rst``
+(run 42, the layout of release 1.2).
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the

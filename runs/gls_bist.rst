@@ -1,6 +1,22 @@
 Memory BIST on the routed netlist
 =================================
 
+Run 42
+------
+
+Inside ``make signoff`` on the fresh build of run 42 (commit ab788af, checks
+at commit b34c3cd), ``make check-gls`` and ``make check-gls-bad`` ran side
+by side on the routed netlist after the ECO stage (``6_final.v``, MD5
+f89e84656ebf). Both passed: ``check-gls`` 6 of 6 steps in 2,428 s and
+``check-gls-bad`` 3 of 3 in 2,354 s, beside the sign-off command and the own
+checks. Every group passes without delays and with the routed delays of the
+slow and fast corners at the 7.299 ns clock, and every signature matches the
+model. With one cell of macro 5 held stuck, group 2 alone fails
+(``MISR[5]`` 0x346B7C5D against 0x0514F28B, its ``FAIL`` flag set). The
+zero-delay ``bist_tx`` and ``bist_rx`` runs now carry the status reads across
+70 more group ends and took 8 s each; their judge counts the groups whose
+signatures the vectors read (2 and 3).
+
 Run 41
 ------
 

@@ -1,10 +1,30 @@
 Static IR drop at 1.25 times the power-virus power
 ==================================================
 
-Run 41, TopMetal1 straps half a pitch apart
--------------------------------------------
+Run 42, register port and status flags
+--------------------------------------
 
 .. image:: ir_map.png
+
+Run 42 keeps run 41's grid; only the RTL changed (``runs/42_port_status.rst``).
+The own check ran inside ``make signoff`` on the fresh build of commit
+ab788af, with the checks at commit b34c3cd (``make check-ir``, power timed
+on the routed database after the ECO stage with its ``6_final.spef``, 414 s
+with the netlist simulator built in 208 s of it). It passes both rails:
+
+====  ==========  ==================  ==================================================
+rail  power set   worst drop          worst terminal
+====  ==========  ==================  ==================================================
+VDD   198.98 mW   7.69 mV, 0.641%     ``FILLER_19_1634/VDD`` at (805.0, 94.5) um
+VSS   198.98 mW   7.32 mV, 0.610%     ``clkbuf_3_3_0_g_tx[0].u_tx.gclk/VSS`` at (441.4, 748.0) um
+====  ==========  ==================  ==================================================
+
+``runs/ir_map.png`` is copied from ``build/ir/ir_map.png`` of this run. The
+sign-off's ``ir`` check in the same ``make signoff`` reads 5.52 mV (0.460%
+of 1.2 V) at the power-virus power, against its bar of 1.6%.
+
+Run 41, TopMetal1 straps half a pitch apart
+-------------------------------------------
 
 Run 41 moves each VSS strap on TopMetal1 from 6 um to 35 um after its VDD
 strap (``runs/41_strap_spacing.rst``); every rail still meets a stack of its
@@ -27,7 +47,8 @@ terminals moved: run 40's were ``clkload196/VDD`` at (999.1, 169.6) um and
 hand in this run. ``runs/ir_map.png`` is copied from ``build/ir/ir_map.png``
 of this run. The sign-off's ``ir`` check on the same layout (its release
 run) reads 5.44 mV on VDD (0.453% of 1.2 V) at the power-virus power,
-against its bar of 1.6% (run 40: 0.473%).
+against its bar of 1.6% (run 40: 0.473%). Its map was ``runs/ir_map.png``
+until run 42 replaced it.
 
 Run 40, the ECO stage on run 39's routed layout
 -----------------------------------------------

@@ -1,6 +1,27 @@
 Power virus and memory BIST power
 =================================
 
+Run 42
+------
+
+Inside ``make signoff`` on the fresh build of run 42 (commit ab788af, checks
+at commit b34c3cd), ``make check-power`` passed all 7 checks on the routed
+database after the ECO stage, with its extracted ``6_final.spef``, in 183 s.
+The power virus draws 156.67 mW by the timer at the typical corner
+(159.18 mW with the SRAMs counted toggle by toggle).
+
+====================  ====================  ==========
+window                power (counted)       against it
+====================  ====================  ==========
+``power_virus_rx17``  153.38 mW (155.71*)   -2.1%
+``power_virus_flat``  146.29 mW (148.80*)   -6.6%
+BIST group 0          139.08 mW (142.34*)   -11.2%
+BIST group 1          138.52 mW (141.78*)   -11.6%
+BIST group 2          141.51 mW (144.01*)   -9.7%
+BIST group 3          142.46 mW (144.96*)   -9.1%
+BIST group 4          144.81 mW (146.85*)   -7.6%
+====================  ====================  ==========
+
 Run 41
 ------
 
