@@ -135,12 +135,13 @@ and each may come from its own source. Both resets are asserted
 asynchronously and released inside the block through two-flop
 synchronizers, so you can drive them from any reset controller. The
 register port sees a core reset at the third rising edge of ``reg_clk``
-after ``rst_n`` falls (see the specification, Resets and clock domains). The core
-takes its first sample or request at the fourth rising edge of ``clk`` after
-``rst_n`` rises, and the register port at the third edge of ``reg_clk``
-after ``reg_rst_n`` rises, once the core is also out of reset. The
-insertion delay of ``clk`` inside the block is up to 3.0 ns at the slow
-corner. Port budgets count from the mean clock arrival at the block's
+after ``rst_n`` falls (see the specification, Resets and clock domains). The
+edges at which the core takes its first sample or request after ``rst_n``
+rises, and the register port its first request after ``reg_rst_n`` rises,
+are given in the interface, Requests that meet, row "access in the first
+cycle after reset". The port takes a request only once the core is also out
+of reset. The insertion delay of ``clk`` inside the block is up to 3.0 ns at
+the slow corner. Port budgets count from the mean clock arrival at the block's
 registers, so the clock to the neighbouring registers must arrive within
 the same window.
 

@@ -194,6 +194,8 @@ while group of m runs                    read, which is final only once ``DONE``
                                          the order is free
 core reset during a register transfer    see :doc:`specification`, resets
 access in the first cycle after reset    taken (the fourth rising edge of ``clk``
-                                         after ``rst_n`` rises, the third of
-                                         ``reg_clk`` after ``reg_rst_n`` rises)
+                                         after ``rst_n`` rises, the fifth of
+                                         ``reg_clk`` after ``reg_rst_n`` rises;
+                                         one edge later when the rise meets the
+                                         first edge)
 =======================================  =============================================

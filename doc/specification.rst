@@ -344,7 +344,7 @@ Resets and clock domains
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
 a two-flop synchronizer in their own domain. The register-port reset is
-released at the second rising edge of ``reg_clk`` after the port rises. The
+released at the second rising edge of ``reg_clk`` after ``reg_rst_n`` rises. The
 core reset passes one more register stage in each unit after its
 synchronizer (the transmit paths, the transmit register slice, the receive
 paths, the correlator, the BIST generator and the register bank's core
