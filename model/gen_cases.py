@@ -864,10 +864,33 @@ def case_coef_limits():
     for p in range(4):
         for k in range(TAPS):
             m.read(c, addr_coef(p, k))
+
+    # A fourth burst passes the references to rxout without clipping the estimates:
+    # adaptation is off, each receive path has one fixed tap of (32767, 16384) and a
+    # receive input of zero. Pulses of ten full-scale transmit samples in every 32 make
+    # both half-band filters clip, high on transmit path 0 and low on path 1, so a clipped
+    # reference that is one step off changes the output word. In the third burst the
+    # estimates clip as well, and such a step does not reach rxout.
+    start = c + access_span(4 * TAPS) + 150
+    for p, (ref_sel, tap) in enumerate(((0, 0), (1, 1), (1, 5), (0, 7))):
+        m.write(start, addr_cfg(p), cfg_word(ref_sel, 0, 0, 16))
+        for k in range(TAPS):
+            m.write(start, addr_coef(p, k), coef_word(32767, 16384) if k == tap else 0)
+    start = m.thread_idle() + 150
+    stop = start + 3000
+    for j, cyc in enumerate(spaced(start, stop, (4,))):
+        sample = (-8192, -8192) if j % 32 < 10 else (0, 0)
+        m.tx(cyc, 0, *sample)
+        m.tx(cyc, 1, *sample)
+    for cyc in spaced(start + 600, stop, (16,)):
+        for p in range(4):
+            m.rx(cyc, p, 0, 0)
     m.finish()
     summary = ["Coefficients driven to +32767 and -32768 by steady references and full-scale",
                "DC inputs, read back after two bursts. A third burst at full scale makes the",
-               "leakage FIRs, the first half-band filter and the LMS estimates clip both ways."]
+               "leakage FIRs, the first half-band filter and the LMS estimates clip both ways.",
+               "A fourth, of full-scale pulses with fixed taps and no adaptation, makes both",
+               "half-band filters clip both ways and passes the references to rxout unclipped."]
     write_case(m, "coef_limits", summary)
 
 
@@ -1126,6 +1149,13 @@ def case_bist_rx():
     m.read(refuse_corr, ADDR_CORR_STATUS)
     m.write(refuse_corr, ADDR_CORR_STATUS, 0x1E)
 
+    # STATUS is cleared before each receive group and read once the paths it held have
+    # taken samples again. A held path sets no status bit, and its group clears the read
+    # pointer's valid flag, so the first history read after the release sets no SLIP
+    # (specification, Reference history). The other two paths lose their references
+    # while both transmit paths are quiet around the group and do slip.
+    m.write(group3 - 300, ADDR_STATUS, 0xFFFF)
+
     # Group 3, with a correlator start on a path that it does not hold refused
     m.write(group3, ADDR_BIST_CTRL, bist_word(3))
     busy3 = group3 + 300
@@ -1138,6 +1168,9 @@ def case_bist_rx():
         m.read(busy3, ADDR_MISR + macro)
     m.write(busy3, ADDR_BIST_STATUS, 0x2)
     m.write(busy3, ADDR_CORR_STATUS, 0x1E)
+    after3 = bist_end(group3, 3) + 550
+    m.read(after3, ADDR_STATUS, note="STATUS after group 3 and the restart of paths 2 and 3")
+    m.write(after3, ADDR_STATUS, 0xFFFF)
 
     # Group 2, with correlator and BIST starts refused while it runs
     m.write(group2, ADDR_BIST_CTRL, bist_word(2))
@@ -1152,6 +1185,9 @@ def case_bist_rx():
         m.read(busy2, ADDR_MISR + macro)
     m.write(busy2, ADDR_BIST_STATUS, 0x6)
     m.write(busy2, ADDR_CORR_STATUS, 0x1E)
+    after2 = bist_end(group2, 2) + 550
+    m.read(after2, ADDR_STATUS, note="STATUS after group 2 and the restart of paths 0 and 1")
+    m.write(after2, ADDR_STATUS, 0xFFFF)
 
     # Group 4, with a correlator start refused and an ACC read not served
     m.write(group4, ADDR_BIST_CTRL, bist_word(4))

@@ -142,7 +142,8 @@ routed layout, the layout of release 1.0), ``41_strap_spacing.rst``
 The full sign-off run of run 24 is summed up in ``signoff_run24.rst``. The power
 comparison is in ``power_virus.rst``, and the static IR drop with its map
 (``ir_map.png``) in ``ir_drop.rst``. The testbench runs extended for the
-surviving mutants of the sign-off's mutation check are described in
+surviving mutants of the sign-off's mutation check, and for four one-line
+changes that passed every run of commit 0b17170, are described in
 ``mutants.rst``. Finishing, the GDS and the sign-off decks on run 17's
 unrouted clock-tree database are in ``finish_gds_unrouted.rst``. The memory
 BIST on the routed netlists of runs 26, 29 and 30, without delays and with

@@ -220,3 +220,71 @@ was run with the first ``reg_clk`` edge moved over 60 offsets from 0.05 to
 edge and passed every time, and the mutant acknowledged on the ninth and
 failed every time. The gate-level simulation and the other sign-off checks
 were not run for this change. The vector files are unchanged.
+
+Three mutants that passed commit 0b17170
+----------------------------------------
+
+Three one-line changes passed every run of commit 0b17170 (the 12 runs of
+``tests/run_bench.sh``, applied to a copy of the RTL outside the
+repository, each to every instance of its module). None is equivalent. The
+RTL is unchanged, and two runs are extended so that each fails:
+
+===========================  ==================================  ===========================================  ===========
+change                       what it does                        why no run saw it                            caught by
+===========================  ==================================  ===========================================  ===========
+``ref_history.sv`` line      sets ``SLIP[p]`` in every cycle     the only ``STATUS`` read of ``bist_rx`` was  bist_rx
+133: ``slip <= 1'b1`` under  that the path's BIST group holds    after the last group, where the slips of
+hold                         it                                  every path are set anyway
+``ref_history.sv`` line      the group leaves ``rptr_valid``     as above                                     bist_rx
+132: ``rptr_valid <= 1'b0``  set, so the first history read
+removed under hold           after the release sets ``SLIP[p]``
+``halfband.sv`` line 542:    a half-band output that clips low   the only run whose half-band filters clip    coef_limits
+``out_data = 16'h8001``      is -32767 instead of -32768, in     low, the third burst of ``coef_limits``,
+                             both stages                         also clips the LMS estimates
+===========================  ==================================  ===========================================  ===========
+
+``bist_rx`` now clears ``STATUS`` 300 cycles before groups 3 and 2, and
+reads it 550 cycles after each group's latest end, once the held paths have
+taken samples again. The specification (Reference history) has a path's
+BIST group clear ``rptr_valid``, so the held paths show only ``UNDERRUN``
+from their restart. The other two paths show ``SLIP``, because both
+transmit paths are quiet around the group. The expected words are
+``0x00000c30`` after group 3 and ``0x000003c0`` after group 2. Both ``SLIP``
+mutants set the held paths' bits in both reads:
+
+::
+
+    %Error: 73505.100 ns: cycle 10071, reg_clk edge 3675: read of 0002: expected 00000c30 (mask ffffffff), got 00000cf0
+    %Error: 98585.100 ns: cycle 13507, reg_clk edge 4929: read of 0002: expected 000003c0 (mask ffffffff), got 000003f0
+
+``coef_limits`` has a fourth burst with adaptation off, one fixed tap of
+(32767, 16384) on each receive path (path 0 tap 0 on transmit path 0,
+path 1 tap 1 and path 2 tap 5 on transmit path 1, path 3 tap 7 on transmit
+path 0) and receive inputs of zero, so each reference reaches ``rxout``
+through an estimate that does not clip. Pulses of ten full-scale transmit
+samples in every 32 make both half-band stages clip, high on transmit path 0
+and low on transmit path 1 (26 clipped outputs of the second stage each way
+in the model). A reference of -32768 gives the output (0x7fff, 0x4000) and
+one of -32767 gives (0x7ffe, 0x3fff). The run grows from 17,025 to 22,641
+cycles. The half-band mutant fails 30 outputs of paths 1, 2 and 3 (path 3
+still holds references of transmit path 1 from the earlier bursts at the
+start); the first two are:
+
+::
+
+    %Error: 147746.358 ns: cycle 20243: rxout2: expected 7fff 4000, got 7ffe 3fff
+    %Error: 147863.142 ns: cycle 20259: rxout2: expected 7a1e 3d0f, got 7a1d 3d0f
+
+With the new vectors, the real RTL passes all 12 runs and each mutant
+fails only the run named above. The ten other vector files are unchanged,
+which ``python3 model/gen_cases.py --out`` to an empty folder and a byte
+compare showed. The same change on the high clip, ``out_data = 16'h7ffe``
+at line 540, also passed all 12 runs of commit 0b17170, and fails
+``coef_limits`` with the new vectors:
+
+::
+
+    %Error: 147746.358 ns: cycle 20243: rxout1: expected 8002 c000, got 8003 c001
+
+No other line was tried. Whether the sign-off mutation check draws any of
+these four changes was not looked at.

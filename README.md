@@ -43,10 +43,14 @@ step passed. **Release 1.2** is that build:
 which adds only run 42's recorded figures (`runs/signoff.csv`), its pictures and its
 record to b34c3cd, gave **SIGNOFF PASS** with every release bar met (30
 passed, the record check included), 02:15 to 02:37. The tag `v1.2` marks
-the commit that records it. The commits after the tag change documents
-only: the interface and integration notes give the fifth `reg_clk` edge
+the commit that records it. The commits after the tag change no RTL, flow
+or constraint. The interface and integration notes give the fifth `reg_clk` edge
 after `reg_rst_n` rises as the register port's first request (the third
-was release 1.1's), with no RTL, flow or test change. Release 1.1 (tag `v1.1`) is run 41 and release 1.0 (tag `v1.0`)
+was release 1.1's). The testbench runs `bist_rx` and `coef_limits` are
+extended for four one-line changes that passed every run of commit 0b17170:
+`bist_rx` reads `STATUS` after receive groups 3 and 2, and `coef_limits`
+passes clipped half-band references to `rxout` through fixed taps
+(runs/mutants.rst). Run 42's own sign-off ran the earlier vectors. Release 1.1 (tag `v1.1`) is run 41 and release 1.0 (tag `v1.0`)
 run 40.
 
 Release 1.2 against release 1.1 (runs/42_port_status.rst):
