@@ -288,3 +288,20 @@ at line 540, also passed all 12 runs of commit 0b17170, and fails
 
 No other line was tried. Whether the sign-off mutation check draws any of
 these four changes was not looked at.
+
+On commit 7e592e8, ``signoff run signoff/im2c.toml --only
+lock,design,bench,mutants,coverage -j 4`` passed all five checks (bench 16
+of 16 items, 27 s; coverage 29 s; mutants 193 s):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 193 s
+    all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 2 set aside)
+    lines 99.864 % (at least 90), 1468 of 1470 covered
+    branches 99.523 % (at least 90), 626 of 629 covered
+
+The lines left out are the compare-fail branch of ``bist_checker.sv``
+(lines 42 and 43); the branches are that one and the test-mode bypasses of
+``reset_sync.sv`` (line 24) and ``reset_stage.sv`` (line 21). The
+gate-level simulation of the new vectors was not part of this run.
