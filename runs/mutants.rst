@@ -303,5 +303,14 @@ of 16 items, 27 s; coverage 29 s; mutants 193 s):
 
 The lines left out are the compare-fail branch of ``bist_checker.sv``
 (lines 42 and 43); the branches are that one and the test-mode bypasses of
-``reset_sync.sv`` (line 24) and ``reset_stage.sv`` (line 21). The
-gate-level simulation of the new vectors was not part of this run.
+``reset_sync.sv`` (line 24) and ``reset_stage.sv`` (line 21).
+
+The gate-level simulation of the new vectors ran on a fresh build of commit
+0b17170, whose flow inputs are those of run 42 (``make THREADS=8
+SIGNOFF_JOBS=6 signoff`` from 21:52 on 2026-12-24, GDS at 23:33, checks on
+the earlier vectors ending in **SIGNOFF PASS**, 29 passed, with all 16
+recorded figures equal to run 42's in ``runs/signoff.csv``).
+``signoff run signoff/im2c.toml --only gatesim -D build=<that build> -j 4``
+from a clone of commit 6196f7e passed 24 of 24 items (202 s): all 12 runs
+on the synthesized and the final netlist, each from three random starts and
+from all ones.

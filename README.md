@@ -50,7 +50,10 @@ was release 1.1's). The testbench runs `bist_rx` and `coef_limits` are
 extended for four one-line changes that passed every run of commit 0b17170:
 `bist_rx` reads `STATUS` after receive groups 3 and 2, and `coef_limits`
 passes clipped half-band references to `rxout` through fixed taps
-(runs/mutants.rst). Run 42's own sign-off ran the earlier vectors. Release 1.1 (tag `v1.1`) is run 41 and release 1.0 (tag `v1.0`)
+(runs/mutants.rst). Run 42's own sign-off ran the earlier vectors; the
+sign-off's gate-level check with the new vectors passed (24 of 24 items) on
+a fresh build of commit 0b17170, which gave SIGNOFF PASS with the same
+recorded figures as run 42. Release 1.1 (tag `v1.1`) is run 41 and release 1.0 (tag `v1.0`)
 run 40.
 
 Release 1.2 against release 1.1 (runs/42_port_status.rst):
